@@ -134,11 +134,12 @@ visible at the ports; they are stated so that a program's budget is exact.
 Slot cycle   Work
 ===========  ==============================================================
 4            the program counter takes the entry point
-4 to 19      the header is copied into the context memory, word ``w`` in
-             cycle ``4+w``
+4 to 19      the header is copied into the context memory, one word a cycle
+             in any cycle in which no load reads the header
 7            first issue cycle
-7 to 19      loads from the context read the header as it entered, plus
-             nothing stored (context stores cannot issue before cycle 20)
+7 to 19      loads from the context read the header as it entered; context
+             stores, and context loads from cycle 20 on, wait until the copy
+             has ended
 59           last issue cycle
 62 to 77     the context is read out over the drain lane
 80, 81       the output beats
@@ -310,8 +311,10 @@ Code    Name    Result
 
 ``end`` with any other ``imm``, ``neg`` with X, and 0xdf are illegal. The
 processor is little-endian, so 0xd4 only truncates, and 0xdc and 0xd7 reverse
-the bytes of the low ``imm`` bits. Multiply takes 8 cycles and divide and
-modulo take 33; independent instructions issue meanwhile.
+the bytes of the low ``imm`` bits. An instruction that reads the result of a
+multiply issues at the earliest 12 cycles after it, and 35 cycles after a
+divide or modulo. Independent instructions issue meanwhile, except another
+multiply, divide or modulo, which waits for the unit.
 
 Jumps
 ~~~~~

@@ -45,8 +45,9 @@ dropped by the core. The spacing rule guarantees that the core's previous
 header no longer needs the buffer when a beat 0 arrives.
 
 For ``DEAL_PROGRAM`` the core writes ``count`` program words from its header
-buffer (descriptor fields of the interface specification) in slot cycles 4
-to 10 and runs nothing. For ``DEAL_PASS`` it runs nothing. Either way it
+buffer (descriptor fields of the interface specification) in slot cycles 6,
+8 and so on to 18, word ``j`` with context word ``2j+2``, since the copy and
+the program write share the header buffer's read port. It runs nothing. For ``DEAL_PASS`` it runs nothing. Either way it
 drains the context with ``deal_verdict``.
 
 Drain lanes (cores to egress)
