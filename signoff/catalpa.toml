@@ -1,0 +1,38 @@
+include = "signoff/catalpa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/catalpa/synth/catalpa.v"
+def = "build/catalpa/route/catalpa.def"
+gds = "build/catalpa/gds/catalpa.gds"
+
+# the kit's register-file models have other ports, and its RAM model ORs writes
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/catalpa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/catalpa_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and enters the two-stage reset synchronizer"
