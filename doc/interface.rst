@@ -35,7 +35,8 @@ Port                    Dir    Width  Edge    Function
 ======================  =====  =====  ======  ==================================================
 
 Both streams are AXI4-Stream without TREADY. The block can never stall the
-input, and the receiver of the output takes every beat.
+input, and the receiver of the output takes every beat. While
+``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tlast`` are 0.
 
 In functional operation ``scan_mode`` and ``scan_en`` are held low. The scan
 outputs are driven low until the chains are stitched in the layout.

@@ -61,9 +61,11 @@ module egress
     end
   end
 
+  // the register also clocks in the cycle after a beat, so that the data
+  // returns to 0 while no beat is sent
   clock_gate u_output_gate (
     .clock(clock),
-    .enable(load),
+    .enable(load | stream_valid),
     .test_enable(scan_enable),
     .reset(unit_reset),
     .gated_clock(output_clock)
