@@ -1,10 +1,9 @@
-include = "signoff/catalpa.limits.toml"
+include = ["signoff/catalpa.limits.toml", "flow/catalpa/bumps.toml"]
 design = "design.json"
 
 [files]
-synth = "build/catalpa/synth/catalpa.v"
-def = "build/catalpa/route/catalpa.def"
-gds = "build/catalpa/gds/catalpa.gds"
+synth = "build/flow/results/catalpa.v"
+def = "build/flow/results/place.def"
 
 # the kit's register-file models have other ports, and its RAM model ORs writes
 [[macro]]
@@ -32,7 +31,7 @@ name = "shift"
 sdc = ["constraints/catalpa_shift.sdc"]
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the reset pin is asynchronous and enters the two-stage reset synchronizer"
+reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer"

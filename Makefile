@@ -1,0 +1,95 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/catalpa_func.sdc
+SETUP := flow/catalpa/setup.tcl flow/lib/stage.tcl $(SDC)
+FLOORPLAN := flow/catalpa/floorplan.tcl flow/catalpa/macros.tcl flow/catalpa/pins.tcl flow/catalpa/pdn.tcl flow/catalpa/bumps.tcl
+PLACE := flow/catalpa/place.tcl flow/catalpa/pins.tcl
+CLOCK := flow/catalpa/clock.tcl
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+export NUM_CORES := $(THREADS)
+export SYNTH_NETLIST := $(RESULTS)/catalpa.v
+
+.PHONY: synth floorplan place cts paths analysis image check bumps clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(RESULTS)/catalpa.v
+floorplan: $(RESULTS)/floorplan.odb
+place: $(RESULTS)/place.odb
+cts: $(RESULTS)/clock.odb
+
+# A stage is redone when the content of its inputs changes, not their dates, since the
+# checkout is laid anew while build/ stays: each stamp holds a hash of the inputs and is
+# rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS) $(1)'; cat tools/tools.mk $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a stage with its log and run time
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl)
+
+$(RESULTS)/catalpa.v: $(STAMPS)/synth
+	@mkdir -p $(RESULTS)
+	$(call run,synth,$(SYNTH_RUN) $@ $(REPORTS)/synth $(SDC) $(RTL))
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stamp,$(STAMPS)/synth $(SETUP) $(FLOORPLAN))
+
+$(RESULTS)/floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/catalpa.v
+	$(call run,floorplan,$(PNR_RUN) flow/catalpa/floorplan.tcl)
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call stamp,$(STAMPS)/floorplan $(SETUP) $(PLACE))
+
+$(RESULTS)/place.odb: $(STAMPS)/place $(RESULTS)/floorplan.odb
+	$(call run,place,$(PNR_RUN) flow/catalpa/place.tcl)
+
+$(STAMPS)/clock: $(STAMPS)/place FORCE
+	$(call stamp,$(STAMPS)/place $(SETUP) $(CLOCK))
+
+$(RESULTS)/clock.odb: $(STAMPS)/clock $(RESULTS)/place.odb
+	$(call run,clock,$(PNR_RUN) flow/catalpa/clock.tcl)
+
+# reports and checks on the placed block
+paths: $(RESULTS)/place.odb
+	$(call run,paths,$(PATHS_RUN))
+
+image: $(RESULTS)/place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/place.def IMAGE_PNG=$(REPORTS)/place.png \
+	  openroad -no_init -exit flow/catalpa/image.tcl > $(LOGS)/image.log 2>&1
+	python3 scripts/png_palette.py $(REPORTS)/place.png doc/catalpa_placed.png
+
+check: $(RESULTS)/place.odb
+	CHECK_DEF=$(RESULTS)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	@cmp -s flow/catalpa/bumps.toml $(RESULTS)/bumps.toml || \
+	  { echo "FAIL bumps: flow/catalpa/bumps.toml is not the floorplan's, make bumps renews it"; exit 1; }
+
+# the bump map that sign-off reads is committed beside its generator
+bumps: $(RESULTS)/floorplan.odb
+	cp $(RESULTS)/bumps.toml flow/catalpa/bumps.toml
+
+analysis: $(RESULTS)/place.odb
+	$(call run,analysis,$(PNR_RUN) flow/catalpa/analysis.tcl)
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps

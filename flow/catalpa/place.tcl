@@ -1,0 +1,32 @@
+source [file dirname [info script]]/setup.tcl
+read_stage floorplan
+set block [ord::get_db_block]
+set density 0.65
+
+# pins follow a first placement of the cells
+global_placement -skip_io -density $density
+source [file dirname [info script]]/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# timing-driven placement and repair
+global_placement -timing_driven -density $density
+
+# the clock mux goes just below the clk pin, where the tree will start
+set clk_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clk_x [expr {([[$clk_pin getBBox] xMin] + [[$clk_pin getBBox] xMax]) / 2}]
+set clk_y [expr {[[$block getCoreArea] yMax] - 2 * [$block getDbUnitsPerMicron]}]
+set muxes [lsort -unique [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {$iterm getInst}]]
+foreach inst $muxes {
+  $inst setLocation $clk_x $clk_y
+  puts "clock mux [plain_name $inst] placed below the clk pin"
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+report_stage place
+write_stage place
