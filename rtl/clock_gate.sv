@@ -1,0 +1,16 @@
+module clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  input  logic reset,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK(clock),
+    .ENA(enable | reset),
+    .SE(test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule
