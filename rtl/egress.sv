@@ -82,7 +82,11 @@ module egress
   end
 
   always_ff @(posedge output_clock) begin
-    stream_data <= beat_next;
+    if (unit_reset) begin
+      stream_data <= '0;
+    end else begin
+      stream_data <= beat_next;
+    end
   end
 
 endmodule
