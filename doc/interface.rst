@@ -395,8 +395,10 @@ Reset
 There is one clock domain. ``rst_n`` is synchronized to ``clk``, and its
 release reaches the logic through a register tree.
 
-* While ``rst_n`` is low, and from the third rising edge after it falls, no
-  beat is sent and no input beat is taken. Headers in flight are lost.
+* From the third rising edge after ``rst_n`` falls, and while it stays low,
+  no beat is sent and no input beat is taken: ``m_axis_tvalid``,
+  ``m_axis_tlast`` and ``m_axis_tdata`` are 0. Headers in flight are lost.
+  Before that edge, and at power-on before reset, the outputs are undefined.
 * Reset clears the registers and the map (every way invalid). Program memory
   keeps its contents, but ``CONTROL.run`` is 0, so ordinary packets leave with
   verdict 0 until the loader writes ``CONTROL``.

@@ -179,13 +179,15 @@ class Block:
 
     # stream
 
-    def simulate(self, stream, end_cycle, allow_uncertain=()):
+    def simulate(self, stream, end_cycle, allow_uncertain=(), timings=None):
         """Run the stream, a list of (rst_n, tvalid, tlast, data) per cycle.
 
         Returns the headers found, the expected beats as (cycle, tlast,
         data, mask, source cycle) and the windows (first, last) in which the
-        output is not judged.
+        output is not judged.  timings gives some headers, by cycle, bounds
+        of their own in place of the block's.
         """
+        self.header_timings = timings or {}
         self.headers = []
         self.free_windows = []
         self.map_writes = []
@@ -350,7 +352,8 @@ class Block:
             return values
 
         try:
-            outcome = execute(header.memory, header.entry, header.context, lookup, self.timing,
+            timing = self.header_timings.get(header.cycle, self.timing)
+            outcome = execute(header.memory, header.entry, header.context, lookup, timing,
                               allow_uncertain=header.cycle in allow_uncertain)
         except ModelError as error:
             raise ModelError(f"header of cycle {header.cycle} on core {header.core}: {error}") from None

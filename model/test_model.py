@@ -132,6 +132,27 @@ class Programs(unittest.TestCase):
         with self.assertRaises(ebpf.ModelError):
             run("ktime\nktime\nexit")
 
+    def test_header_timing_replaces_the_block_timing(self):
+        program = "ktime\nlookup r2, r3\nmov r6, r0\nmov r7, r2\nktime\nsub r0, r6\njgt r0, 12, +2\n" \
+                  "mov r0, 1\nexit\nmov r0, 2\nexit"
+        control = catalpa.descriptor(address=catalpa.CONTROL, kind=catalpa.KIND_REGISTER_WRITE, config=True)
+        stream = [(0, 0, 0, 0)] * 10 + [(1, 0, 0, 0)] * 100
+        stream[20] = (1, 1, 0, control | 1 << 64)
+        stream[21] = (1, 1, 1, 0)
+        stream[40] = (1, 1, 0, 0)
+        stream[41] = (1, 1, 1, 0)
+        for timings in ({}, {40: ebpf.Timing(lookup_latency=10)}):
+            block = catalpa.Block()
+            for core in range(block.cores):
+                for index, instruction in enumerate(assemble(program)):
+                    block.programs[core][index] = instruction
+            if not timings:
+                with self.assertRaises(ebpf.ModelError):
+                    block.simulate(stream, len(stream) - 1)
+                continue
+            headers, _, _ = block.simulate(stream, len(stream) - 1, (), timings)
+            self.assertEqual(headers[1].verdict, 1)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -284,6 +284,10 @@ module catalpa_tb;
       if (m_axis_tvalid !== 1'b0) begin
         fail($sformatf("cycle %0d: m_axis_tvalid is %b where no beat is due [%s]",
                        cycle, m_axis_tvalid, label_at(cycle - LATENCY)));
+      end else if (m_axis_tlast !== 1'b0 || m_axis_tdata !== '0) begin
+        fail($sformatf("cycle %0d: m_axis_tlast %b and m_axis_tdata %0s while m_axis_tvalid is low [%s]",
+                       cycle, m_axis_tlast, m_axis_tdata === '0 ? "zero" : "not zero",
+                       label_at(cycle - LATENCY)));
       end
       return;
     end

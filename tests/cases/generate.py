@@ -92,8 +92,8 @@ def workload():
     return case
 
 
-def test(label, program, words, field):
-    return (label, program, words, field)
+def test(label, program, words, field, timing=None):
+    return (label, program, words, field, timing)
 
 
 def key_words(case, pairs, base=2):
@@ -160,7 +160,7 @@ def lookup():
         words = key_words(case, [key])
         words[4] = value
         round_ = [None] * case.cores
-        round_[index % case.cores] = test(f"bound {index}", programs.BOUND, words, 1 + index // 4)
+        round_[index % case.cores] = test(f"bound {index}", programs.BOUND, words, 1 + index // 4, BOUND_TIMING)
         rounds.append(round_)
     rounds.append([test("first issue", programs.FIRST_ISSUE, None, 0)] * case.cores)
     mixes = [
@@ -190,8 +190,89 @@ def lookup():
         exits.append(test(f"exit in flight {core}", programs.EXIT_IN_FLIGHT, words, 5))
     rounds.append(exits)
     rounds.append([test(f"clean after exit {core}", programs.CLEAN_START, None, 6) for core in range(case.cores)])
+    rounds += forwarded_lookups(case, plan)
+    rounds += lookup_bursts(case, plan)
     case.run_tests(rounds)
     return case
+
+
+def forwarded_lookups(case, plan, rounds=3):
+    """Lookups with forwarded keys, and lookups in the first cycles of a
+    program; most keys hit, in either bucket."""
+    rng = case.random
+    result = []
+    for round_ in range(rounds):
+        tests = []
+        for core in range(case.cores):
+            words = case.random_words()
+            a, b, c, d = (signed32(rng) for _ in range(4))
+            keys = [words[2] << 64 | words[3], wide(a) << 64 | wide(b), words[2] << 64 | wide(b),
+                    wide(c) << 64 | words[3], wide(d) << 64 | words[2]]
+            for index, key in enumerate(keys):
+                kind = (index + core + round_) % 4
+                place = plan.place(key, second=kind == 2) if kind < 3 else None
+                if place is not None:
+                    case.map_set(*place, key, rng.getrandbits(64))
+            tests.append(test(f"forwarded keys {round_} {core}", programs.forwarded_keys(a, b, c, d), words, 2))
+        result.append(tests)
+
+    for key in (0, 0x400 << 64 | 0x400):
+        case.map_set(*plan.place(key), key, rng.getrandbits(64))
+    tests = []
+    for core in range(case.cores):
+        high = signed32(rng)
+        key = wide(high) << 64 | 0x400
+        case.map_set(*plan.place(key, second=core % 2 == 1), key, rng.getrandbits(64))
+        tests.append(test(f"lookups at start {core}", programs.start_lookups(high), None, 0))
+    result.append(tests)
+    return result
+
+
+# The late bound issues one instruction a cycle, so in the bound test it
+# puts each ktime a cycle away from its partner.  Two cycles less for the
+# lookup keep its late run within the 12 cycles that the test checks.
+BOUND_TIMING = ebpf.Timing(lookup_latency=10)
+
+BURST_SHAPES = [
+    [0, 0, 0, 0, 0, 0, 0, 0],
+    [0, 1, 2, 0, 0, 0, 0, 0],
+    [0, 3, 3, 0, 0, 0, 0, 0],
+    [0, 2, 0, 2, 0, 0, 0, 0],
+    [0, 2, 2, 2, 0, 0, 0, 0],
+    [0, 0, 0, 0, 0, 0, 0, 0, 0],
+]
+
+
+def lookup_bursts(case, plan, rounds=12):
+    """Rounds of eight or nine back-to-back lookups in every core, the keys a
+    mix of first-bucket hits, second-bucket hits and misses.  The spacers
+    of a shape let the first lookups leave before the queue fills, which
+    varies the tags that wait in it."""
+    rng = case.random
+    result = []
+    for round_ in range(rounds):
+        tests = []
+        for core in range(case.cores):
+            shape = BURST_SHAPES[round_ % len(BURST_SHAPES)]
+            order = rng.sample(range(10), len(shape))
+            spacers = [index for index, gap in enumerate(shape) for _ in range(gap)]
+            kinds = ["first", "second", "miss"] * 4
+            rng.shuffle(kinds)
+            highs = []
+            for index in range(len(order)):
+                while True:
+                    high = signed32(rng)
+                    key = wide(high) << 64 | 0x400
+                    if kinds[index] == "miss":
+                        break
+                    place = plan.place(key, second=kinds[index] == "second")
+                    if place is not None:
+                        case.map_set(*place, key, rng.getrandbits(64))
+                        break
+                highs.append(high)
+            tests.append(test(f"burst {round_} {core}", programs.lookup_burst(highs, order, spacers), None, 7))
+        result.append(tests)
+    return result
 
 
 def overrun():
@@ -562,8 +643,8 @@ def reset():
 def map_cases():
     case = Case("map", seed=707)
     plan = MapPlan(case.random)
-    image = image_of([(0, programs.THREE_LOOKUPS), (64, programs.RACE)])
-    start(case, image=image, entries=[0, 64])
+    image = image_of([(0, programs.THREE_LOOKUPS), (64, programs.RACE), (128, programs.WAY_SWEEP)])
+    start(case, image=image, entries=[0, 64, 128])
     ones = (1 << 128) - 1
     lookups = []
 
@@ -703,6 +784,34 @@ def map_cases():
             case.map_clear(bucket, way)
         check(key)
         flush()
+
+    # every way of every bucket is set, looked up, cleared and looked up
+    # again, which must miss; a miss probes twice, so the misses run at half
+    # the rate to keep the map engine from holding them past the budget
+    def sweep_high(bucket, way=0):
+        return (bucket ^ 0x04) | (way + 1) * 0x010100
+
+    def sweep_key(bucket, way):
+        return sweep_high(bucket, way) << 64 | 0x400
+
+    case.label("every way set")
+    for bucket in range(256):
+        for way in range(4):
+            case.map_set(bucket, way, sweep_key(bucket, way), case.random.getrandbits(64))
+    case.cycle += 64
+    for label in ("every way hit", "every way cleared", "every way missed"):
+        case.label(label)
+        if label == "every way cleared":
+            for bucket in range(256):
+                for way in range(4):
+                    case.map_clear(bucket, way)
+        else:
+            for bucket in range(0, 256, 2):
+                words = case.random_words()
+                words[1] = sweep_high(bucket)
+                words[2] = sweep_high(bucket + 1)
+                case.ordinary(2, words, gap=2 * case.spacing if label == "every way missed" else None)
+        case.cycle += 64
     return case
 
 
@@ -814,6 +923,25 @@ def instructions():
         tests.append((label, programs.wrapped(instruction), words_with(rng.getrandbits(64), 3)))
     for label, instruction in programs.unused_register_fields():
         tests.append((label, programs.wrapped(instruction), None))
+
+    followers = ["read", "later", "write", "operand", "load", "exit"]
+    registers = [(8, 9), (9, 3), (2, 8), (3, 0), (9, 8), (0, 9)]
+    for wide in (True, False):
+        width = "64" if wide else "32"
+        for name in ("div", "mod"):
+            for index, follower in enumerate(followers):
+                result, operand = registers[index] if follower != "exit" else (0, 8)
+                divisor = signed32(rng) >> rng.randrange(28) | 1 << rng.randrange(4)
+                tests.append((f"{name} {width} then {follower}",
+                              programs.muldiv_hazards([(name, result, operand, follower)], wide, divisor),
+                              words_with(rng.getrandbits(64))))
+        for index in range(0, len(followers), 2):
+            steps = [("mul", *registers[(index + step + 2) % len(registers)], follower)
+                     for step, follower in enumerate(followers[index:index + 2])]
+            if steps[-1][3] == "exit":
+                steps[-1] = ("mul", 0, 9, "exit")
+            tests.append((f"mul {width} then {steps[0][3]} and {steps[1][3]}",
+                          programs.muldiv_hazards(steps, wide), words_with(rng.getrandbits(64), rng.getrandbits(64))))
     rng.shuffle(tests)
     rounds = pack(tests, case.cores)
     rounds.append([test("far jump forward", programs.far_jump(SLOT_SIZE * 7 + 1, 62, False), None, 7),

@@ -79,21 +79,24 @@ FIRST_ISSUE = """
 """
 
 # key in words 2 and 3, expected value in word 4; the verdict is 1 when the
-# value is right and a reading instruction issued within the bound
+# value is right and the reader issued within 12 cycles of the lookup.  The
+# first ktime shares a program word with the lookup and the second with the
+# reader, so their difference is never less than the reader's distance from
+# the lookup, and equals it when both pairs issue together.
 BOUND = """
     ldxdw r2, [r1+16]
     ldxdw r3, [r1+24]
     ldxdw r4, [r1+32]
     mov r8, r2
-    mov r9, r3
     ktime
     lookup r2, r3
     mov r6, r0
+    mov r9, r3
     mov r7, r2
     ktime
     sub r0, r6
     stxdw [r1+40], r7
-    jgt r0, 14, slow
+    jgt r0, 12, slow
     jne r7, r4, wrong
     mov r0, 1
     exit
@@ -193,6 +196,118 @@ wait:
     exit
 dirty:
     mov r0, 0x99
+    exit
+"""
+
+
+def forwarded_keys(a, b, c, d):
+    """Lookups whose key registers an alu wrote just before, in the same
+    program word or in the word before, from either lane.  Keys {word 2,
+    word 3}, {a, b}, {word 2, b}, {c, word 3} and {d, word 2}, the values
+    to words 10 to 14."""
+    return f"""
+        ldxdw r6, [r1+16]
+        ldxdw r7, [r1+24]
+        mov r2, r6
+        lookup r2, r7
+        mov r3, {a}
+        mov r4, {b}
+        lookup r3, r4
+        add r5, 1
+        mov r0, r6
+        add r5, 1
+        lookup r0, r4
+        add r5, 1
+        add r5, 1
+        mov r8, {c}
+        lookup r8, r7
+        add r5, 1
+        mov r9, {d}
+        add r5, 1
+        add r5, 1
+        lookup r9, r6
+        stxdw [r1+80], r2
+        stxdw [r1+88], r3
+        stxdw [r1+96], r0
+        stxdw [r1+104], r8
+        stxdw [r1+112], r9
+        mov r0, r5
+        exit
+    """
+
+
+# the first instructions of the program write registers and look up keys
+# built from them and from the registers as the program starts: {imm, 0x400},
+# {0, 0} and {0x400, 0x400}
+def start_lookups(high):
+    return f"""
+        mov r2, {high}
+        lookup r2, r10
+        lookup r0, r1
+        mov r3, r10
+        lookup r3, r10
+        stxdw [r1+8], r2
+        stxdw [r1+16], r0
+        stxdw [r1+24], r3
+        exit
+    """
+
+
+def lookup_burst(highs, order, spacers=()):
+    """Back-to-back lookups of {highs[i], r10} into register order[i], each
+    result stored to context word 1+i; verdict from the r0 result.  Every
+    register but r10 can take a result, so the stores go through r10.  A
+    spacer (a jump that is never taken) goes before a lookup for every time
+    that its position is listed."""
+    lines = [f"mov r{register}, {high}" for high, register in zip(highs, order)]
+    for index, register in enumerate(order):
+        lines += ["jeq r10, 0, +0"] * spacers.count(index)
+        lines.append(f"lookup r{register}, r10")
+    for index, register in enumerate(order):
+        lines.append(f"stxdw [r10-{0x400 - 8 - 8 * index}], r{register}")
+    if 0 not in order:
+        lines.append("mov r0, 0x3b")
+    lines.append("exit")
+    return "\n".join(lines)
+
+
+# lookups of the four ways of two buckets: word 1 and word 2 hold the high
+# halves of the way 0 keys, the low half is r10 (0x400), and way w adds
+# w * 0x010100 to the high half, which keeps the bucket.  The values are
+# folded into r0, stored to word 3 and given as the verdict.
+WAY_SWEEP = """
+    ldxdw r8, [r1+8]
+    ldxdw r9, [r1+16]
+    mov r0, r8
+    mov r2, r8
+    add r2, 0x010100
+    mov r3, r8
+    add r3, 0x020200
+    mov r4, r8
+    add r4, 0x030300
+    mov r5, r9
+    mov r6, r9
+    add r6, 0x010100
+    mov r7, r9
+    add r7, 0x020200
+    mov r8, r9
+    add r8, 0x030300
+    lookup r0, r10
+    lookup r2, r10
+    lookup r3, r10
+    lookup r4, r10
+    lookup r5, r10
+    lookup r6, r10
+    lookup r7, r10
+    lookup r8, r10
+    xor r0, r2
+    xor r0, r3
+    xor r0, r4
+    xor r0, r5
+    xor r0, r6
+    xor r0, r7
+    xor r0, r8
+    stxdw [r1+24], r0
     exit
 """
 
@@ -508,6 +623,43 @@ def divide(name, wide, register_form, immediate=0):
         mov r0, r2
         exit
     """
+
+
+def muldiv_hazards(steps, wide, operand_value=None):
+    """Multiplies, divides and modulos with word 1 and word 2 as operands,
+    each followed by one of: a reader ("read"), an independent instruction
+    and a reader ("later"), an alu write of its register ("write") or of
+    its operand ("operand"), a load into it ("load"), or exit with it as r0
+    ("exit").  A step is (name, result register, operand register,
+    follower); the registers and the readers' results go to words 3 and
+    up.  An operand value, where given, replaces word 2 and saves a load."""
+    suffix = "" if wide else "32"
+    lines = []
+    place = 24
+    for name, result, operand, follower in steps:
+        if operand_value is None:
+            lines += [f"ldxdw r{result}, [r1+8]", f"ldxdw r{operand}, [r1+16]"]
+        else:
+            lines += [f"mov r{operand}, {operand_value}", f"ldxdw r{result}, [r1+8]"]
+        lines.append(f"{name}{suffix} r{result}, r{operand}")
+        if follower == "exit":
+            return "\n".join(lines + ["exit"])
+        if follower == "read":
+            lines.append(f"mov r4, r{result}")
+        elif follower == "later":
+            lines += [f"mov r4, r{operand}", f"add r4, r{result}"]
+        elif follower == "write":
+            lines.append(f"mov{suffix} r{result}, r{operand}")
+        elif follower == "operand":
+            lines.append(f"mov r{operand}, 5")
+        elif follower == "load":
+            lines.append(f"ldxw r{result}, [r1+20]")
+        lines.append(f"stxdw [r1+{place}], r{result}")
+        place += 8
+        if follower in ("read", "later"):
+            lines.append(f"stxdw [r1+{place}], r4")
+            place += 8
+    return "\n".join(lines + ["mov r0, r4", "exit"])
 
 
 def shifts(counts, wide, register_form):

@@ -54,6 +54,7 @@ class Case:
         self.labels = []
         self.cycle = 0
         self.predicted = {}
+        self.timings = {}
         self.restart()
         self.allow_uncertain = set()
         self.figures = None
@@ -203,8 +204,9 @@ class Case:
     def run_tests(self, tests, entries_set=False):
         """Run tests, each on its own core: a list of rounds, each a list of
         up to CORES tests (None leaves a core with a filler packet).  A test
-        is (label, program, words, program field) and its program is placed
-        at slot 64 times the program field in that core."""
+        is (label, program, words, program field), with the timing bounds of
+        its header as an optional fifth item, and its program is placed at
+        slot 64 times the program field in that core."""
         if not entries_set:
             self.set_entries([SLOT_SIZE * program for program in range(8)])
         batches = [list(round_) + [None] * (self.cores - len(round_)) for round_ in tests]
@@ -241,7 +243,10 @@ class Case:
                         self.filler()
                     else:
                         self.label(test[0])
-                        placed.append((test[0], self.ordinary(test[3], test[2])))
+                        cycle = self.ordinary(test[3], test[2])
+                        if len(test) > 4 and test[4] is not None:
+                            self.timings[cycle] = test[4]
+                        placed.append((test[0], cycle))
         return placed
 
     # output
@@ -255,7 +260,7 @@ class Case:
             last, data = self.beats.get(cycle, (0, 0))
             stream.append((level, int(cycle in self.beats), last, data))
         block = catalpa.Block(self.cores, self.timing)
-        headers, expected, windows = block.simulate(stream, end, self.allow_uncertain)
+        headers, expected, windows = block.simulate(stream, end, self.allow_uncertain, self.timings)
 
         for header in headers:
             predicted = self.predicted.get(header.cycle, "unplanned")
