@@ -1,0 +1,168 @@
+Design review
+=============
+
+The block plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again by reading the plan against cases of
+colliding requests. Each row gives the case that fails, its severity, the fix
+that the plan and the Catalpa interface specification now carry, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At full rate, a load of word 1 by packet B reaches the context memory in
+       slot 7 while packet A, on the same core, drains word 9 through the same
+       read port. A leaves late or B stalls.
+     - high
+     - Loads read the 1024-bit header buffer until the copy into the context
+       memory ends at slot 19, so the drain owns the read port until slot 13 of
+       the next packet.
+     - ``test=context``
+   * - 2
+     - Key and value words are full, so a reserved empty key would let a
+       stored entry with that key match empty ways, or stop a first probe from
+       reaching the second bucket.
+     - high
+     - 1,024 valid flops (bucket by way), cleared by reset and written by map
+       set and clear packets, gate each way's compare.
+     - ``test=map``
+   * - 3
+     - One 64-bit drain bus is full at four cores and over capacity at five
+       or six, so latency slips by 5 cycles a header at six.
+     - high
+     - Two drain lanes, header ``k`` on lane ``k mod 2``, each core able to
+       drive either, with one egress buffer per lane.
+     - ``test=workload``, ``test=spacing``
+   * - 4
+     - The spacing rule fails in both forms that the plan stated: per core,
+       headers at 0, 20 and 30 collide on the drain; globally at six cores,
+       gaps of 11 give 5.8 headers per 64 cycles.
+     - high
+     - A header is taken only if the last accepted one is at least
+       ``floor(64/CORES)`` cycles old and its core's last one at least 64; a
+       dropped header does not advance the turn.
+     - ``test=spacing``
+   * - 5
+     - Program writes to every core at once steal fetch cycles from running
+       programs on single-port RAMs, so a program near its budget overruns
+       depending on when the packet arrives.
+     - medium
+     - A program write reaches only the core that carries it, during its own
+       slot, when no program runs there.
+     - ``test=config``
+   * - 6
+     - A store issued at the end of the budget lands after the drain has read
+       its word, so the header leaves without it.
+     - medium
+     - Issue ends at slot 59, two cycles before the drain reads word 0 at slot
+       62; the last drained word goes straight to the output register.
+     - ``test=context``
+   * - 7
+     - Busy bits and the multiply-divide carry into the next packet: a lookup
+       into R0 issued late is dropped with R0 still busy, and a late divide
+       writes the next packet's register.
+     - high
+     - At every program start all busy bits are cleared, the multiply-divide is
+       aborted with its write dropped, queued lookups are flushed and late
+       results are dropped by generation.
+     - ``test=overrun``
+   * - 8
+     - A synchronous reset does not reach flops behind a closed clock gate,
+       so random valid bits in a lookup queue become lookups after reset.
+     - high
+     - The ``clock_gate`` wrapper opens while its unit is in reset.
+     - ``test=reset``; four-state simulation after reset
+   * - 9
+     - A core's macro column (84 + 28 + 28 + 16.8 = 156.8 um) is taller than
+       the core at 62% utilization and 2:1.
+     - high
+     - The pending macro sits beside the context macro, so the column is
+       140 um.
+     - floorplan run and the floorplan check
+   * - 10
+     - Beat 1 was given 72 bytes, eight of them padding, in a 64-byte beat.
+     - medium
+     - No padding: the descriptor and 120 header bytes fill the two beats.
+     - every bench run checks every output byte
+   * - 11
+     - The east output delay was added to the full clock latency of a tree
+       rooted at the north edge (not a fault).
+     - none
+     - Port budgets count from the mean clock arrival, so the latency cancels;
+       the port registers must arrive within 5% of the period of that mean.
+     - sign-off timing and clocks checks in both modes
+
+Cases of colliding requests
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 12
+     - A loader sends ``CORES`` copies of a program packet while ordinary
+       headers come between them, so some cores receive two copies and others
+       none, and every copy is acknowledged.
+     - high
+     - The copies must be sent back to back; each acknowledgement carries the
+       number of its core, so the loader sees a missed core and repeats the
+       set before it changes the entry point.
+     - ``test=config``
+   * - 13
+     - Map writes have no rank in the probe arbitration. Below the cores they
+       can wait forever under a lookup every cycle and be overwritten by the
+       next configuration packet; above second probes they displace a
+       re-entering probe that has nowhere to wait.
+     - high
+     - Writes rank below second probes and above the cores, one write a
+       packet held in a register; a second probe never re-enters again, so a
+       write is served within one pipeline pass.
+     - ``test=config``
+   * - 14
+     - Reset ends between the two beats of a header, and an ingress that
+       counts beats from reset takes header bytes 56 to 63 as a descriptor,
+       possibly a configuration packet, and stays out of step.
+     - high
+     - A header starts only on a valid beat with ``tlast`` low followed by
+       one with ``tlast`` high; any other beat is discarded and counted.
+     - ``test=reset``
+   * - 15
+     - Two valid ways of a bucket hold the same key while the loader replaces
+       an entry, and an AND-OR value select returns the OR of two values that
+       were never stored.
+     - medium
+     - The lowest-numbered matching way wins; the hit vector is made one-hot
+       before the value select.
+     - ``test=map``
+   * - 16
+     - Beat 0 is dealt before beat 1 has been seen. A lone beat 0, or one of
+       a header that is then dropped, would overwrite the header buffer of a
+       core whose program still loads from it.
+     - high
+     - The spacing rule is checked on beat 0, so the core that receives it
+       is at least 64 cycles past its last header and no longer reads its
+       buffer; a core starts a slot only when beat 1 follows in the next
+       cycle.
+     - ``test=reset`` (malformed beats), ``test=spacing``
+   * - 17
+     - A lookup result needs a register-file write port in the cycle after it
+       arrives, the same cycle in which a lane-1 ALU instruction would write.
+     - low
+     - A lane-1 ALU instruction waits for one cycle when a result arrives;
+       this changes cycles only.
+     - ``test=lookup`` (bursts in all cores)

@@ -1,0 +1,181 @@
+Catalpa block plan
+==================
+
+``catalpa`` is the packet-program engine of the DPU. Four eBPF interpreter
+cores share one hash-map lookup engine, and the block is built flat in ASAP7
+with 24 SRAM macros and about 80,000 placed cells. It closes at 833 ps
+(1.2 GHz) at SS, 0.63 V and 100 C. What the block does at its ports is given
+in the Catalpa interface specification; this plan gives the structure behind
+it, the floorplan, the clocking and the budgets.
+
+Rate and size
+-------------
+
+Eight blocks together carry 400GbE at minimum frame size, so each block takes
+one 120-byte header every 16 cycles. A core owns a header for a 64-cycle
+slot, so four cores keep up with that rate, and the spacing of accepted
+headers is ``floor(64/CORES)``. ``CORES`` in ``catalpa_pkg`` may be set from
+2 to 6; it is 4.
+
+Units
+-----
+
+==============  =======  ===============================================================  ===================
+Unit            Count    Function                                                         Macros
+==============  =======  ===============================================================  ===================
+``ingress``     1        input registers, header finding, spacing rule, configuration     none
+                         decode, dealing to the cores in turn
+``core``        CORES    dual-issue eBPF interpreter with lookup queue and scoreboard     program, stack,
+                                                                                          context, pending
+``map_engine``  1        arbitration, two hashes, probe pipeline, four-way compare,       4 key, 4 value
+                         second probe, result return, 1,024 valid flops, writes
+``egress``      1        two drain lanes, two 1024-bit buffers, verdict insertion,        none
+                         output registers
+``csr``         1        control, default verdict, entry table, counters                  none
+wrappers                 ``sram_1rw``, ``sram_1r1w``, ``clock_gate``, ``clock_mux``,
+                         ``reset_sync``
+==============  =======  ===============================================================  ===================
+
+The interfaces between the units are given in the Catalpa unit interfaces
+document.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper. The kit's register-file models have the
+wrong ports, and its RAM model ORs a write into the old word, so the project
+simulates all four macros with its own models. The macros' Liberty has only a
+typical view, so figures that rest on it are estimates.
+
+=================  ======  ===================  ===========  ======  ==============  ========
+Use                Per     Macro                Words x bits  Ports   Size (um)       mW
+=================  ======  ===================  ===========  ======  ==============  ========
+program            core    fakeram_256x128      256 x 128    1RW     16.72 x 84.0    2.0
+stack              core    fakeregfile_64x64    64 x 64      1R1W    8.36 x 28.0     0.8
+header contexts    core    fakeregfile_64x64    64 x 64      1R1W    8.36 x 28.0     0.8
+pending lookups    core    fakeregfile_32x46    32 x 46      1R1W    6.08 x 16.8     0.5
+map keys           way     fakeram_256x128      256 x 128    1RW     16.72 x 84.0    2.0
+map values         way     fakeram_256x64       256 x 64     1RW     16.72 x 42.0    1.2
+=================  ======  ===================  ===========  ======  ==============  ========
+
+The power column is the specification's figure per macro at one access a
+cycle, since the models carry none. With four cores the macros take
+16,326 um2 and 29.2 mW.
+
+Header flow
+-----------
+
+Slot cycles count from a header's first input beat (cycle 0).
+
+===========  ======================================================================
+Slot cycle   Work
+===========  ======================================================================
+0, 1         beats on the west port
+1, 2         beats in the ingress input register; header finding and spacing rule
+             on beat 0 in cycle 1
+2, 3         beats on the deal bus from the ingress output register
+4            header buffer (1024 flops) full; program counter takes the entry point
+4 to 19      header buffer copied into the context memory, one word a cycle
+7 to 59      issue window (53 cycles)
+62 to 77     context words read from the context memory
+64 to 79     context words in the core's drain register, on drain lane ``k mod 2``
+65 to 80     context words in the egress lane register
+80, 81       output beats in the egress output register, on the east port
+===========  ======================================================================
+
+Beat 0 is dealt before beat 1 has been seen, and a core starts a slot only
+when beat 1 follows. The spacing rule is checked on beat 0, so a core that
+receives a beat 0 is never still reading its header buffer.
+
+A packet's drain overlaps cycles -2 to 13 of the next packet on the same
+core. The two use different contexts, the drain on the read port and the
+copy on the write port, and loads of the new packet read the header buffer
+until the copy ends, so neither waits. The last issue cycle leaves two cycles
+for a store to reach the context memory before the drain reads word 0.
+
+Header ``k`` drains on lane ``k mod 2`` into egress buffer ``k mod 2``. A
+lane carries 16 words in every 32 cycles at four cores, and at six cores
+(spacing 10) headers ``k`` and ``k+2`` on one lane are 20 cycles apart, so
+the lanes keep up over the whole allowed range of ``CORES``.
+
+Clocks, reset and test
+----------------------
+
+``clk`` and ``scan_clk`` meet in one ``clock_mux`` near the north pins,
+selected by ``scan_mode``, and the tree is built from the mux output. In mode
+``func`` the timing holds ``scan_mode`` and ``scan_en`` at 0. In mode
+``shift`` ``scan_mode`` is 1, ``scan_clk`` runs at 10 ns and ``scan_en`` is
+left free, so both the functional and the scan paths are timed.
+
+``rst_n`` enters ``reset_sync``, with asynchronous assertion and a two-stage
+synchronized release, then one root register in the top and one input
+register in each unit. In scan mode the synchronizer is bypassed. This is the
+only crossing into ``clk``.
+
+Every flop outside the synchronizer becomes a scan flop (``SDFH``, whose
+output is inverted) in the layout, in 16 chains stitched by location. Clock
+gates (ICG, test enable from ``scan_en``) cover the register file, header
+buffers, lookup queues, egress buffers, multiply-divide and the map pipeline.
+A ``clock_gate`` opens while its unit is in reset, so that a synchronous reset
+reaches flops behind a closed gate. The SRAM clock pins hang on the register
+tree, not on a separate macro tree, to keep macro and flop arrivals together.
+
+Timing budgets
+--------------
+
+The period is 833 ps. Setup uncertainty is 25 ps and every cell and net is
+derated by 5% (10% on the SRAM macros), so a register-to-register path has
+about 760 ps of logic and wire after a flop's clock-to-output and setup.
+
+================================  ==========================================================
+Path                              Budget
+================================  ==========================================================
+west input to input register      833 - 330 - 25 = 478 ps, so the input register sits at
+                                  the west pins with nothing in front of it
+output register to east port      833 - 420 - 25 = 388 ps, so the output register drives
+                                  the east pins directly
+map key read and compare          SRAM clock-to-output 218 ps, 240 ps derated, leaves about
+                                  500 ps for four 128-bit compares into a registered hit
+                                  vector; the value select is the next stage
+lookup write-back loop            result register, pending entry, register write and busy
+                                  bit clear, then the dependent pair issues next cycle
+deal bus and drain lanes          a register at each side of the SRAM field, about 100 um
+                                  of buffered wire on M5 to M7 in one cycle
+================================  ==========================================================
+
+Port budgets count from the mean clock arrival at the registers, so the
+clock latency cancels. What remains is that the port registers on the west
+and east edges must arrive within 5% of the period of that mean.
+
+Floorplan
+---------
+
+The outline is 2:1, with the long axis west to east, sized at RTL freeze for
+62% utilization (cells, taps and macros over the core). From west to east:
+
+1. ingress, against the west pins;
+2. core 0 and core 2, each a full-height slice;
+3. the map engine in the middle: four columns of one key over one value
+   macro (126 um tall), mirrored in pairs so that their pins face the compare
+   logic between them;
+4. core 1 and core 3;
+5. egress, against the east pins.
+
+Even cores sit west of the map and odd cores east of it, so consecutive
+headers alternate sides. Each core keeps its program, stack and context
+macros in one column (140 um) on one side of its slice, with the pending
+macro beside the context macro, pins facing its logic. Macros are R0 or MY.
+The north pins sit above logic, not above macros. Channels at macro pin
+edges leave room for hold buffers.
+
+Power grid
+----------
+
+Bumps on a 50 um pitch cover the block, VDD and VSS alternating, and feed M9
+(vertical) and M8 (horizontal) straps. M1 and M2 carry the cell rails, and
+stacked vias reach them at strap crossings. Signals use M1 to M7 only.
+
+The limit is 3% static drop per rail at 1.25 times the workload's peak power.
+Static drop scales with current, so the limit at the measured power is
+3% / 1.25 = 2.4%, which is 15.1 mV at 0.63 V. The sign-off feed points are
+the bump footprints, never the whole straps.
