@@ -9,10 +9,11 @@ STAMPS := $(BUILD)/stamps
 
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/catalpa_func.sdc
-SETUP := flow/catalpa/setup.tcl flow/lib/stage.tcl $(SDC)
-FLOORPLAN := flow/catalpa/floorplan.tcl flow/catalpa/macros.tcl flow/catalpa/pins.tcl flow/catalpa/pdn.tcl flow/catalpa/bumps.tcl
-PLACE := flow/catalpa/place.tcl flow/catalpa/pins.tcl
-CLOCK := flow/catalpa/clock.tcl
+SETUP := flow/catalpa/setup.tcl flow/lib/stage.tcl $(SDC) constraints/catalpa_layout.sdc
+FLOORPLAN := flow/catalpa/floorplan.tcl flow/catalpa/macros.tcl flow/catalpa/pins.tcl flow/catalpa/pdn.tcl flow/catalpa/bumps.tcl \
+  flow/catalpa/scan_swap.tcl
+PLACE := flow/catalpa/place.tcl flow/catalpa/pins.tcl flow/catalpa/scan_stitch.tcl flow/catalpa/scan_chains.tcl
+CLOCK := flow/catalpa/clock.tcl flow/catalpa/memory_clocks.tcl flow/catalpa/scan_chains.tcl flow/catalpa/scan_order.tcl
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR := $(RESULTS)
@@ -20,7 +21,7 @@ export REPORTS_DIR := $(REPORTS)
 export NUM_CORES := $(THREADS)
 export SYNTH_NETLIST := $(RESULTS)/catalpa.v
 
-.PHONY: synth floorplan place cts paths analysis image check bumps clean FORCE
+.PHONY: synth floorplan place cts paths analysis image check bumps clean FORCE check-stage ci
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/catalpa.v
@@ -93,3 +94,52 @@ analysis: $(RESULTS)/place.odb
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps
+
+# layout targets that sign-off does not measure, on the newest stage
+TARGETS_DEF ?= $(firstword $(shell ls -t $(wildcard $(RESULTS)/place.def $(RESULTS)/clock.def $(RESULTS)/route.def $(RESULTS)/final.def) 2>/dev/null))
+TARGETS := utilization slvt_share slvt_share_netlist outline_aspect
+
+.PHONY: targets
+targets:
+	@test -n "$(TARGETS_DEF)" -a -f "$(TARGETS_DEF)" || { echo "FAIL targets: no layout DEF under $(RESULTS)"; exit 1; }
+	@echo "targets: $(TARGETS_DEF) and $(NETLIST)"
+	@mkdir -p $(LOGS)
+	@CHECK_DEF=$(TARGETS_DEF) CHECK_NETLIST=$(NETLIST) CHECK_ONLY="$(TARGETS)" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/targets.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(LOGS)/targets.log; exit $$status
+
+# the flow's rules on a stage's database, apart from what signoff/pending lists
+STAGE ?= place
+STAGE_CLOCKS = $(if $(filter place floorplan,$(STAGE)),ideal,propagated)
+check-stage: $(RESULTS)/$(STAGE).odb
+	@mkdir -p build/checks
+	STAGE_DEF=$(RESULTS)/$(STAGE).def STAGE_CLOCKS=$(STAGE_CLOCKS) STAGE_ROUTED=$(if $(filter route,$(STAGE)),1,0) \
+	  openroad -no_init -exit scripts/check_stage.tcl > build/checks/$(STAGE).log 2>&1
+	python3 scripts/check_stage.py build/checks/$(STAGE).log
+
+# continuous integration: function, the flow as far as it goes, and the checks on its database
+SIGNOFF_CORES := 6
+ci:
+	signoff run signoff/catalpa.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	$(MAKE) cts
+	$(MAKE) check-stage STAGE=place
+	$(MAKE) check-stage STAGE=clock
+	$(MAKE) check
+	$(MAKE) targets
+	$(MAKE) scanshift
+	$(MAKE) equiv NETLIST=build/verify/layout/clock.v
+	signoff run signoff/catalpa.toml --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
+
+# the netlist that a layout stage holds, for the checks below
+LAYOUT_NETLIST := build/verify/layout/$(if $(TARGETS_DEF),$(basename $(notdir $(TARGETS_DEF))),none).v
+
+build/verify/layout/%.v: $(RESULTS)/%.def
+	@mkdir -p $(@D)
+	@NETLIST_DEF=$< NETLIST_OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 || \
+	  { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+
+build/verify/layout/none.v:
+	@echo "FAIL: no layout DEF under $(RESULTS)"
+	@exit 1
+
+include tools/verify.mk

@@ -1,6 +1,9 @@
-# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DEF naming the placed DEF
+# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DEF naming the placed DEF,
+# CHECK_NETLIST a netlist whose cells are counted too, and CHECK_ONLY the checks that count
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/results/place.def"}]
+set netlist_file [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : ""}]
+set only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : ""}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -15,8 +18,13 @@ set dbu [$block getDbUnitsPerMicron]
 set tech [$block getTech]
 set passed 0
 set failed 0
+set judged {}
 
 proc verdict {name faults {figure ""}} {
+  if {[llength $::only] && $name ni $::only} {
+    return
+  }
+  lappend ::judged $name
   if {[llength $faults]} {
     incr ::failed
     puts "FAIL $name $figure"
@@ -42,6 +50,9 @@ proc layer_number {name} {
 
 # targets
 set utilization_range {0.60 0.70}
+set slvt_limit 0.35
+set aspect_target 2.0
+set aspect_tolerance 0.02
 set halo 2.0
 set channel 3.0
 set macro_orients {R0 MY}
@@ -49,7 +60,8 @@ set north_pins {clk scan_clk rst_n scan_mode scan_en scan_in* scan_out*}
 set signal_top M7
 set supply_layers {M8 M9}
 set registers_by_name {*DFF* SDF* DHL* DLL*}
-set swappable {DFFHQNx1_ASAP7_75t_* DFFHQNx2_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*}
+# plain flops before scan insertion, scan flops after it
+set swappable {DFFHQNx1_ASAP7_75t_* DFFHQNx2_ASAP7_75t_* DFFHQNx3_ASAP7_75t_* SDFHx1_ASAP7_75t_* SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 set asynchronous {u_reset_sync.*}
 
 set macros {}
@@ -238,7 +250,7 @@ foreach variable {signal_layers clock_layers} {
 }
 verdict layers $faults
 
-# scan: every register can become an SDFH, but the asynchronous ones
+# scan: every register is an SDFH or can become one, but the asynchronous ones
 set faults {}
 set registers 0
 foreach inst [$block getInsts] {
@@ -269,6 +281,56 @@ foreach inst [$block getInsts] {
 }
 verdict scan_swappable $faults "($registers registers)"
 
+# threshold voltage mix, by cell count without taps, fill and decap
+proc vt_counts {masters} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach master $masters {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  return $counts
+}
+
+proc slvt_verdict {name counts} {
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set share [expr {$total ? double([dict get $counts SL]) / $total : 0.0}]
+  set figure [format "%.1f%% (%d of %d cells; LVT %d, RVT %d)" [expr {100 * $share}] \
+    [dict get $counts SL] $total [dict get $counts L] [dict get $counts R]]
+  set faults {}
+  if {$total == 0} {
+    lappend faults "no cells of the kit"
+  } elseif {$share > $::slvt_limit} {
+    lappend faults "over [expr {round(100 * $::slvt_limit)}]%"
+  }
+  verdict $name $faults $figure
+}
+
+slvt_verdict slvt_share [vt_counts [lmap inst [$block getInsts] {[$inst getMaster] getName}]]
+if {$netlist_file ne ""} {
+  set masters {}
+  set file [open $netlist_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(\w+_ASAP7_75t_\w+)\s} $line -> master]} {
+      lappend masters $master
+    }
+  }
+  close $file
+  slvt_verdict slvt_share_netlist [vt_counts $masters]
+}
+
+# outline aspect, die width over height
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict outline_aspect [expr {abs($aspect / $aspect_target - 1) > $aspect_tolerance ? [list "not within [expr {round(100 * $aspect_tolerance)}]% of $aspect_target:1"] : {}}] \
+  [format "%.3f:1 (die %s x %s um, core %s x %s um)" $aspect [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+
+foreach name $only {
+  if {$name ni $judged} {
+    incr failed
+    puts "FAIL $name was not judged"
+  }
+}
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {
   exit 1

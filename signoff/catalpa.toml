@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/catalpa.v"
-def = "build/flow/results/place.def"
+def = "build/flow/results/clock.def"
 
 # the kit's register-file models have other ports, and its RAM model ORs writes
 [[macro]]

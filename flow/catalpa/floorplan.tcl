@@ -63,5 +63,8 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -mi
 source [file dirname [info script]]/pdn.tcl
 source [file dirname [info script]]/bumps.tcl
 
+# scan flops
+source [file dirname [info script]]/scan_swap.tcl
+
 write_stage floorplan
 report_design_area > $reports/floorplan.txt

@@ -3,8 +3,9 @@ read_stage floorplan
 set block [ord::get_db_block]
 set density 0.65
 
-# pins follow a first placement of the cells
+# scan chains and pins follow a first placement of the cells
 global_placement -skip_io -density $density
+source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
@@ -27,6 +28,9 @@ detailed_placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+source [file dirname [info script]]/scan_chains.tcl
+write_scan_chains $results/scan_chains.tsv
 
 report_stage place
 write_stage place
