@@ -35,6 +35,9 @@ if {$propagated} {
 }
 read_sdc constraints/catalpa_func.sdc
 puts "END sdc"
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
@@ -46,7 +49,9 @@ puts "END check_setup"
 puts "CHECK setup_slack_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]]"
 if {$propagated} {
   puts "CHECK hold_slack_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]]"
+  report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
 }
+report_checks -path_delay max -corner ss -group_path_count 3 -digits 1
 
 # macros inside the core, placed and apart
 set block [ord::get_db_block]

@@ -84,6 +84,7 @@ dict for {inst pins} $memory_clocks {
   lappend buffers [list $buffer $inst $x $y $feed]
   incr index
 }
+global_connect
 estimate_parasitics -placement
 foreach item $buffers {
   lassign $item buffer inst x y feed
