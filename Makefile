@@ -14,6 +14,8 @@ FLOORPLAN := flow/catalpa/floorplan.tcl flow/catalpa/macros.tcl flow/catalpa/pin
   flow/catalpa/scan_swap.tcl
 PLACE := flow/catalpa/place.tcl flow/catalpa/pins.tcl flow/catalpa/scan_stitch.tcl flow/catalpa/scan_chains.tcl
 CLOCK := flow/catalpa/clock.tcl flow/catalpa/memory_clocks.tcl flow/catalpa/scan_chains.tcl flow/catalpa/scan_order.tcl
+ROUTE := flow/catalpa/route.tcl flow/catalpa/scan_chains.tcl
+GDS := flow/catalpa/gds.py
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR := $(RESULTS)
@@ -21,13 +23,15 @@ export REPORTS_DIR := $(REPORTS)
 export NUM_CORES := $(THREADS)
 export SYNTH_NETLIST := $(RESULTS)/catalpa.v
 
-.PHONY: synth floorplan place cts paths analysis image check bumps clean FORCE check-stage ci
+.PHONY: synth floorplan place cts route gds paths analysis image tree check bumps clean FORCE check-stage ci
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/catalpa.v
 floorplan: $(RESULTS)/floorplan.odb
 place: $(RESULTS)/place.odb
 cts: $(RESULTS)/clock.odb
+route: $(RESULTS)/route.odb
+gds: $(RESULTS)/catalpa.gds
 
 # A stage is redone when the content of its inputs changes, not their dates, since the
 # checkout is laid anew while build/ stays: each stamp holds a hash of the inputs and is
@@ -71,14 +75,38 @@ $(STAMPS)/clock: $(STAMPS)/place FORCE
 $(RESULTS)/clock.odb: $(STAMPS)/clock $(RESULTS)/place.odb
 	$(call run,clock,$(PNR_RUN) flow/catalpa/clock.tcl)
 
+$(STAMPS)/route: $(STAMPS)/clock FORCE
+	$(call stamp,$(STAMPS)/clock $(SETUP) $(ROUTE))
+
+$(RESULTS)/route.odb: $(STAMPS)/route $(RESULTS)/clock.odb
+	$(call run,route,$(PNR_RUN) flow/catalpa/route.tcl)
+
+$(STAMPS)/gds: $(STAMPS)/route FORCE
+	$(call stamp,$(STAMPS)/route $(GDS))
+
+# the memories have no cell layout and are merged empty
+$(RESULTS)/catalpa.gds: $(STAMPS)/gds $(RESULTS)/route.odb
+	$(call run,gds,klayout -zz -r flow/catalpa/gds.py -rd def_file=$(RESULTS)/route.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR))
+
 # reports and checks on the placed block
 paths: $(RESULTS)/place.odb
 	$(call run,paths,$(PATHS_RUN))
 
-image: $(RESULTS)/place.odb
+image: $(RESULTS)/place.odb $(RESULTS)/route.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/place.def IMAGE_PNG=$(REPORTS)/place.png \
 	  openroad -no_init -exit flow/catalpa/image.tcl > $(LOGS)/image.log 2>&1
 	python3 scripts/png_palette.py $(REPORTS)/place.png doc/catalpa_placed.png
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/route.def IMAGE_PNG=$(REPORTS)/route.png IMAGE_RESOLUTION=0.45 \
+	  openroad -no_init -exit flow/catalpa/image.tcl >> $(LOGS)/image.log 2>&1
+	python3 scripts/png_palette.py $(REPORTS)/route.png doc/catalpa_routed.png
+
+# skew and insertion delay of the tree at both corners
+tree: $(RESULTS)/clock.odb
+	for corner in ss ff; do \
+	  TREE_DEF=$(RESULTS)/clock.def TREE_CORNER=$$corner openroad -no_init -exit scripts/clock_tree.tcl \
+	    | sed -n '/^clock tree of/,$$p' > $(REPORTS)/tree_$$corner.txt; \
+	done
+	cat $(REPORTS)/tree_ss.txt $(REPORTS)/tree_ff.txt
 
 check: $(RESULTS)/place.odb
 	CHECK_DEF=$(RESULTS)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
@@ -115,19 +143,20 @@ check-stage: $(RESULTS)/$(STAGE).odb
 	@mkdir -p build/checks
 	STAGE_DEF=$(RESULTS)/$(STAGE).def STAGE_CLOCKS=$(STAGE_CLOCKS) STAGE_ROUTED=$(if $(filter route,$(STAGE)),1,0) \
 	  openroad -no_init -exit scripts/check_stage.tcl > build/checks/$(STAGE).log 2>&1
-	python3 scripts/check_stage.py build/checks/$(STAGE).log
+	python3 scripts/check_stage.py build/checks/$(STAGE).log $(if $(filter route,$(STAGE)),$(REPORTS)/route_drc.rpt)
 
 # continuous integration: function, the flow as far as it goes, and the checks on its database
 SIGNOFF_CORES := 6
 ci:
 	signoff run signoff/catalpa.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
-	$(MAKE) cts
+	$(MAKE) route
 	$(MAKE) check-stage STAGE=place
 	$(MAKE) check-stage STAGE=clock
+	$(MAKE) check-stage STAGE=route
 	$(MAKE) check
 	$(MAKE) targets
 	$(MAKE) scanshift
-	$(MAKE) equiv NETLIST=build/verify/layout/clock.v
+	$(MAKE) equiv NETLIST=build/verify/layout/route.v
 	signoff run signoff/catalpa.toml --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
 # the netlist that a layout stage holds, for the checks below

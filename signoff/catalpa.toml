@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/catalpa.v"
-def = "build/flow/results/clock.def"
+def = "build/flow/results/route.def"
+gds = "build/flow/results/catalpa.gds"
 
 # the kit's register-file models have other ports, and its RAM model ORs writes
 [[macro]]
@@ -35,3 +36,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout; scan_en low keeps every scan flop in capture"

@@ -18,9 +18,11 @@ foreach inst [$block getInsts] {
 
 # the tree
 # clock wires are estimated on M5, where the tree runs, not at the platform's mean of all layers;
-# SLVT buffers keep the insertion delay, and with it the derated skew, about a quarter shorter
+# SLVT buffers keep the insertion delay, and with it the derated skew, about a quarter shorter;
+# only the root keeps wide spacing, since the tree's upper levels cross the macro columns on M6
 set_wire_rc -clock -layer M5
-set cts_args {-root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}}
+set cts_args {-root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  -apply_ndr root_only}
 if {[info exists ::env(CTS_ARGS)]} {
   lappend cts_args {*}$::env(CTS_ARGS)
 }
@@ -40,7 +42,7 @@ detailed_placement
 # repair at both corners
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement
 

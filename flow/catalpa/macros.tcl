@@ -75,6 +75,10 @@ set slices {
 }
 set column_width 16.72
 set channel 3.0
+# Stacked macros stand apart by this much: where they abut, their M4 edges break the spacing
+# rule and the pins next to the joint have no way in, and the gap lets wires cross the column
+# on M2 and M4.
+set stack_gap 2.7
 
 # each strip first gets the channels of the pins that face it, then a share of the
 # remaining width by cell area
@@ -134,18 +138,18 @@ foreach entry $entries strip_channels $channels {
       set narrow [expr {$value eq "east" ? $left + 8.36 : $left}]
       set pocket [expr {$value eq "east" ? $left : $left + 16.72 - 6.08}]
       place_memory [find_memory $name program] $left $y $value
-      place_memory [find_memory $name stack] $narrow [expr {$y + 84.0}] $value
-      place_memory [find_memory $name context] $narrow [expr {$y + 112.0}] $value
-      place_memory [find_memory $name pending] $pocket [expr {$y + 112.0 + 5.6}] $value
-      keep_channel $left $y 140.0 $value
+      place_memory [find_memory $name stack] $narrow [expr {$y + 84.0 + $stack_gap}] $value
+      place_memory [find_memory $name context] $narrow [expr {$y + 112.0 + 2 * $stack_gap}] $value
+      place_memory [find_memory $name pending] $pocket [expr {$y + 112.0 + 2 * $stack_gap + 5.6}] $value
+      keep_channel $left $y [expr {140.0 + 2 * $stack_gap}] $value
       set x [expr {$left + $column_width + $halo}]
     }
     way {
       # value below key
       set left [expr {$x + $halo}]
       place_memory [find_memory map value $name] $left $y $value
-      place_memory [find_memory map key $name] $left [expr {$y + 42.0}] $value
-      keep_channel $left $y 126.0 $value
+      place_memory [find_memory map key $name] $left [expr {$y + 42.0 + $stack_gap}] $value
+      keep_channel $left $y [expr {126.0 + $stack_gap}] $value
       set x [expr {$left + $column_width + $halo}]
     }
   }

@@ -5,6 +5,7 @@ set density 0.65
 
 # scan chains and pins follow a first placement of the cells
 global_placement -skip_io -density $density
+source [file dirname [info script]]/scan_chains.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
@@ -29,7 +30,6 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-source [file dirname [info script]]/scan_chains.tcl
 write_scan_chains $results/scan_chains.tsv
 
 report_stage place

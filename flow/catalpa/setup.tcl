@@ -29,8 +29,7 @@ foreach {corner tag} {ss SS ff FF} {
 # cells kept out of repair, as in synthesis but for the scan flops, which repair may size
 # once the plain ones are swapped
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDFL* ICG*}
-# but for the hold buffers, of which one does the work of two or three BUFx2 at the memory
-# inputs and on scan links
+# but for the hold buffers in hold repair, where one does the work of two or three BUFx2
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t

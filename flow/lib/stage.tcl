@@ -3,8 +3,14 @@ proc read_stage {name} {
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
-  unset_dont_use [get_lib_cells $::hold_cells]
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# hold repair alone may use the hold buffers
+proc repair_hold {args} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $::hold_cells]
 }
 
 proc write_stage {name} {
