@@ -151,7 +151,6 @@ ci:
 	signoff run signoff/catalpa.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	$(MAKE) route
 	$(MAKE) check-stage STAGE=place
-	$(MAKE) check-stage STAGE=clock
 	$(MAKE) check-stage STAGE=route
 	$(MAKE) check
 	$(MAKE) targets

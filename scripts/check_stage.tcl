@@ -38,8 +38,18 @@ puts "END sdc"
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# a routed stage is timed with the parasitics extracted beside its DEF
+set spef [file rootname $def_file].spef
+if {$routed && [file exists $spef]} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+} elseif {$routed} {
+  error "no extracted parasitics at $spef"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 puts "BEGIN check_setup"
 check_setup -verbose
