@@ -1,9 +1,10 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again by reading the plan against cases of
-colliding requests. Each row gives the case that fails, its severity, the fix
+The block plan was reviewed before design work against the requirements
+alone, by working concrete cases through it, and again by reading it against
+cases of colliding requests. Rows 16 and 17 come from the review of the
+specification while the units were written. Each row gives the case that fails, its severity, the fix
 that the plan and the Catalpa interface specification now carry, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
