@@ -3,3 +3,4 @@ synth-1,2026-12-21,2823d80 and working tree,synthesis,,,,,,14007,first whole-blo
 place-1,2026-12-21,7a2b705,placement,27.0,0,-20.9,0 (estimate),,15347,ideal clocks; 93953 cells; 61.9% utilization; SLVT 12.3% of cells
 cts-1,2026-12-21,9e4afec,clock tree,21.3,0,12.2,,,17673,scan inserted; memory clocks on the register tree; 68% utilization; SLVT 16.9% of cells
 route-1,2026-12-21,feec899,detailed route and GDS,23.5,0,3.2,0 (54 gcell edges over the adjusted capacity by one track; none over the full capacity),0,17657,placement parasitics in the flow's report; extracted timing by sign-off not yet run
+timing-1,2026-12-21,58785cb,sign-off timing on route-1,32.5 (func SS),0 (func),1.2 (func FF),,,17657,func met at SS TT FF with extracted parasitics; shift misses on rst_n (removal -107.5 ps at SS); 18 ports without a buffer
