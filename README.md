@@ -18,13 +18,14 @@ shows the placement with the memories marked.
 
 The block is **not signed off**. The RTL, the testbench and the flow through
 scan insertion, the clock tree, routing and the GDS merge are in place, and
-the routed block has no router violation. A whole sign-off run has not been
-done, so the timing of the extracted layout, DRC, LVS, power and IR drop are
-not measured by the sign-off command yet. The RTL is not frozen.
+the routed block has no router violation. The sign-off command's timing
+checks pass in mode func at every corner; a whole sign-off run has not been
+done, so DRC, LVS, power and IR drop are not measured by it yet. The RTL is
+not frozen.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps | +23.5 ps worst setup slack, +3.2 ps hold, from the flow's estimated parasitics | run `route-1` |
+| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | mode func: +32.5 ps setup at SS, +1.2 ps hold at FF, extracted by sign-off; mode shift misses removal on rst_n by 107.5 ps | run `timing-1` on `route-1` |
 | latency west to east | exactly 80 cycles | 80 to 80 | sign-off bench, `test=workload` |
 | header interval | 16 cycles | 16 | sign-off bench, `test=workload` |
 | first-bucket hit | within 10 cycles of leaving the core | 6 cycles by the map's latency assertion; 8 cycles from lookup to dependent issue, bound 12 | bench `test=lookup` |
@@ -37,8 +38,8 @@ not measured by the sign-off command yet. The RTL is not frozen.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 (seed 1) | sign-off, commit `bdc2f68` |
 | coverage | 90% of lines and branches | 99.8% and 99.2% | sign-off, commit `bdc2f68` |
 
-The flow's figures come from commit `feec899` and the bench's from
-`bdc2f68`. Four cores give about 94,000 cells, against the planned 80,000,
+The flow's figures come from commit `feec899` (timing checked at
+`58785cb`, the same layout) and the bench's from `bdc2f68`. Four cores give about 94,000 cells, against the planned 80,000,
 because each core needs about 21,500 cells rather than 15,000 (two full
 ALUs, a multiply-divide and a four-port register file); four cores are kept
 because the locked header interval of 16 cycles needs them.
@@ -88,4 +89,7 @@ figure. Not done yet:
 - RTL freeze, and the final outline: scan flops raise utilization to 65% at
   the floorplan, so the outline must grow to hold 62%;
 - `scan_out` is unknown after reset on three chains that end on flops
-  without a reset, which the four-state check on the layout's netlist shows.
+  without a reset, which the four-state check on the layout's netlist shows;
+- in mode shift, removal and hold on `rst_n`, which bypasses the reset
+  synchronizer there, and buffers at `rst_n`, `scan_clk` and the scan
+  outputs (both in `signoff/pending`).
