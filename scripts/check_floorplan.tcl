@@ -208,16 +208,27 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top} {
-      lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
+# signal wiring is read from the DEF's NETS section, where each routed segment names its layer
+set above {}
+for {set level [expr {$top + 1}]} {[set layer [$tech findRoutingLayer $level]] ne "NULL"} {incr level} {
+  lappend above [$layer getName]
+}
+set in_nets 0
+set channel [open $def_file]
+while {[gets $channel line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach word $line {
+      if {$word in $above} {
+        lappend faults "signal wire on $word: [string range [string trim $line] 0 60]"
+      }
     }
   }
 }
+close $channel
 foreach net_name {VDD VSS} {
   set found {}
   set net [$block findNet $net_name]
