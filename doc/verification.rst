@@ -74,3 +74,31 @@ Known gaps of the bench: the flush of lookups still queued when a new
 packet starts is not reached, counter wrap at 2^32 is not run, the per-core
 64-cycle spacing rule cannot be broken alone with four cores, and scan mode
 is not exercised by the bench.
+
+Checks of the netlists and the layout
+-------------------------------------
+
+These short checks are the project's own and cover what the sign-off
+command does not measure. Each was run once on a bad input and failed.
+
+=========================  ============================================  ==========================================
+Target                     Checks                                        Bad input that failed
+=========================  ============================================  ==========================================
+``make check-stage``       unmatched constraints, unconstrained points,  a value macro moved onto its neighbour
+                           negative slack, illegal macros, unconnected
+                           supplies, unrouted nets, router violations
+                           of a stage, apart from ``signoff/pending``
+``make check``             utilization, halos, pin sides, macro          a program macro turned R180
+                           orientation, routing layers, scan flops
+``make targets``           utilization, SLVT share, outline aspect,      every RVT cell renamed SLVT on a 1.5:1 die;
+                           signal layers                                 one routed segment moved to M8
+``make equiv``             the layout's netlist equals the RTL, with     an inverter turned into a buffer
+                           ``scan_en`` held low
+``make xcheck``            four-state start: no unknown control output   a unit reset register's input cut
+                           after reset, data 0 while idle
+``make scanshift``         a pattern shifted through every chain         one register skipped in chain 5
+=========================  ============================================  ==========================================
+
+On the routed block (run ``route-1``) all pass but ``xcheck`` on the layout's
+netlist, where ``scan_out`` of chains 3, 6 and 10 stays unknown after reset,
+since those chains end on flops without a reset.
