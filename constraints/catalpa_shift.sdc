@@ -31,9 +31,18 @@ source /opt/signoff/sdc.tcl
 set at_scan_clk [at_mean_arrival scan_clk]
 
 # every port at half the shift period
-set inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast clk rst_n scan_mode scan_en scan_in[*]}]
+set inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast clk scan_mode scan_en scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$at_scan_clk -max [expr {0.5 * $period}] $inputs
 set_input_delay {*}$at_scan_clk -min 0 $inputs
 set_output_delay {*}$at_scan_clk -max [expr {0.5 * $period}] $outputs
 set_output_delay {*}$at_scan_clk -min 0 $outputs
+# rst_n's budget counts from the clock's source, since its bound below leaves clock latency out
+set_input_delay -clock scan_clk -max [expr {0.5 * $period}] [get_ports rst_n]
+set_input_delay -clock scan_clk -min 0 [get_ports rst_n]
+
+# rst_n asserts asynchronously, and it stays high while the chains shift and capture, where
+# scan_mode bypasses the synchronizer, so its wire gets a bound of one period as in func
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+# and, for the same reason, no removal or hold check
+set_false_path -hold -from [get_ports rst_n]

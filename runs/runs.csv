@@ -4,3 +4,6 @@ place-1,2026-12-21,7a2b705,placement,27.0,0,-20.9,0 (estimate),,15347,ideal cloc
 cts-1,2026-12-21,9e4afec,clock tree,21.3,0,12.2,,,17673,scan inserted; memory clocks on the register tree; 68% utilization; SLVT 16.9% of cells
 route-1,2026-12-21,feec899,detailed route and GDS,23.5,0,3.2,0 (54 gcell edges over the adjusted capacity by one track; none over the full capacity),0,17657,placement parasitics in the flow's report; extracted timing by sign-off not yet run
 timing-1,2026-12-21,58785cb,sign-off timing on route-1,32.5 (func SS),0 (func),1.2 (func FF),,,17657,func met at SS TT FF with extracted parasitics; shift misses on rst_n (removal -107.5 ps at SS); 18 ports without a buffer
+cts-2,2026-12-21,working tree after d8d2c8c,clock tree (study of hold buffers),26.7,0,8.4,,,17566,hold buffers 11482 to 1210: chains by clock leaf; hold cells in hold repair; memory clocks 25 ps early; SLVT tree
+route-2,2026-12-21,working tree after d8d2c8c,detailed route (study of margins),23.5,0,3.2,6092 to 13 gcell edges over the adjusted capacity,8 to 0,17657,macros stacked 2.7 um apart; M6 and M7 keep a tenth; hold left to the extracted wires
+route-3,2026-12-21,working tree after e095b44,detailed route and GDS,23.2,0,3.7,11 (32 after the repairs) gcell edges over the adjusted capacity; none over the full capacity,0,17769,port buffers on rst_n scan_clk scan_out; scan_out gated by scan_mode; 1802 hold buffers; 110318 cells

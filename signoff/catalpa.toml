@@ -1,5 +1,7 @@
 include = ["signoff/catalpa.limits.toml", "flow/catalpa/bumps.toml"]
 design = "design.json"
+# the audit of the constraints visits each of 1,065 ports and needs over an hour a mode
+patience = 3
 
 [files]
 synth = "build/flow/results/catalpa.v"
@@ -36,6 +38,12 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, and rst_n stays high while the chains shift and capture"
 
 [[inserted]]
 hold = { scan_en = 0 }

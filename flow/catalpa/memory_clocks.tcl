@@ -1,7 +1,7 @@
 # Each memory gets a buffer of its own beside its clock pins, fed from the net of the register
 # tree whose time suits it best: the pins should see the clock this much before the mean of
-# the registers, which spares most hold buffers at the memory inputs and costs their paths
-# little setup. Arrivals are the slow corner's, late.
+# the registers, which spares most hold buffers at the memory inputs and gives the read paths
+# that time. Arrivals are the slow corner's, late.
 set memory_lead 25.0
 set distance_cost 0.5
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]

@@ -10,6 +10,13 @@ source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
+# rst_n and scan_clk meet logic right behind their pins, the reset bypass and the clock mux,
+# where sign-off wants a buffer and repair puts none, so each gets one of its own
+foreach port {rst_n scan_clk} {
+  set buffer [insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  set_dont_touch $buffer
+}
+
 # timing-driven placement and repair
 global_placement -timing_driven -density $density
 

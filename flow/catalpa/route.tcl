@@ -31,8 +31,9 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 # hold on the extracted wires, the same at both corners as in sign-off
 # Repair here prices the nets that it changes by estimate and then pads thousands of ends (3,500
 # buffers for one end that missed), so each end under the margin gets one hold buffer in front
-# of its pin, and the changed nets are routed again. This extraction leaves the wiring as it
-# was (the DEF is the same before and after), so the router's patches stay.
+# of its pin, and the changed nets are routed again, for up to three rounds. This extraction
+# leaves the wiring as it was (the DEF is the same before and after), so the router's patches
+# stay.
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::results/$name.spef
@@ -40,24 +41,27 @@ proc extract {name} {
     read_spef -corner $corner $::results/$name.spef
   }
 }
-extract route_hold
 set hold_margin 3.0
-set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
-global_route -start_incremental
-unset_dont_use [get_lib_cells $hold_cells]
 set index 0
-foreach path_end $ends {
-  set pin [get_property $path_end endpoint]
-  set slack [get_property $path_end slack]
-  set cell [expr {$hold_margin - $slack < 12.0 ? "HB2xp67_ASAP7_75t_R" : "HB4xp67_ASAP7_75t_R"}]
-  puts [format "hold: %s at %.1f ps gets a %s" [get_full_name $pin] $slack $cell]
-  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_route_$index -net_name hold_route_$index
-  incr index
+for {set round 0} {$round < 3} {incr round} {
+  extract route_hold
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells $hold_cells]
+  foreach path_end $ends {
+    set pin [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set cell [expr {$hold_margin - $slack < 12.0 ? "HB2xp67_ASAP7_75t_R" : "HB4xp67_ASAP7_75t_R"}]
+    puts [format "hold: %s at %.1f ps gets a %s" [get_full_name $pin] $slack $cell]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_route_$index -net_name hold_route_$index
+    incr index
+  }
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 }
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # fill
 filler_placement [concat {*}[lmap vt $vts {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

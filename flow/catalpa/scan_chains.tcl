@@ -88,7 +88,9 @@ proc chain_order {items columns} {
 
 # scan_in to the first register, each register's QN to the next one's SI, and the last one's
 # QN to scan_out through an AND with scan_mode, so that scan_out stays low in functional
-# operation as the RTL has it, also where the last register has no reset
+# operation as the RTL has it, also where the last register has no reset. A buffer drives the
+# port; neither cell is left to repair, so both stand at the pin, and the long wire from the
+# last register is repair's to buffer.
 proc link_chain {chain registers} {
   set block [ord::get_db_block]
   set feed [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -104,13 +106,47 @@ proc link_chain {chain registers} {
     incr position
   }
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
-  lassign [centre [lindex $registers end]] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$block getDbUnitsPerMicron], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$block getDbUnitsPerMicron], ([$pin yMin] + [$pin yMax]) / 2))}]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   [$gate findITerm A] connect $feed
   [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-  [$gate findITerm Y] connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect [$port getNet]
   $gate setDoNotTouch 1
+  $buffer setDoNotTouch 1
+}
+
+# buffers, inverters and tie cells that drive nothing, as the old links and the tied scan
+# outputs leave them
+proc remove_idle_cells {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB\d|INV|CKINV|TIE)} [[$inst getMaster] getName]]} continue
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
 }
 
 proc chain_count {} {

@@ -1,6 +1,6 @@
 # Each chain keeps its registers but takes them leaf by leaf of the clock tree, with the leaves
 # in the order of chain_order by where their registers lie. Between registers on different
-# leaves hold needs buffers at most links, within a leaf it has about 15 ps to spare. Leaves
+# leaves hold needs buffers at most links, within a leaf it keeps 5 ps or more. Leaves
 # next to each other go in groups, latest clock first, so that most steps between leaves go to
 # an earlier clock, which helps hold too.
 set leaf_group 4
@@ -13,28 +13,6 @@ proc leaf_arrival {net} {
     }
   }
   return 0.0
-}
-
-# buffers and inverters that drive nothing, as the old links leave them
-proc remove_idle_buffers {} {
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|HB\d|INV|CKINV)} [[$inst getMaster] getName]]} continue
-      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-      set net [$output getNet]
-      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set found 1
-    }
-  }
-  return $removed
 }
 
 # the new order of each chain, then the old links taken off
@@ -66,16 +44,14 @@ for {set chain 0} {$chain < [chain_count]} {incr chain} {
   foreach inst $registers {
     [$inst findITerm SI] disconnect
   }
-  set gate [$block findInst "scan_out_gate_$chain"]
-  $gate setDoNotTouch 0
-  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-    }
+  foreach name [list scan_out_gate_$chain scan_out_buffer_$chain] {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
   }
-  odb::dbInst_destroy $gate
+  odb::dbNet_destroy [$block findNet scan_out_gated_$chain]
 }
-puts "scan: [remove_idle_buffers] buffers of the old links removed"
+puts "scan: [remove_idle_cells] buffers of the old links removed"
 dict for {chain order} $orders {
   link_chain $chain $order
 }

@@ -11,14 +11,15 @@ set registers [lsort -integer -index 1 $registers]
 set register_count [llength $registers]
 set columns [macro_columns]
 
-# the tie cells that held scan_out low make way for the chains
+# the tie cells and buffers that held scan_out low make way for the chains
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
     }
   }
 }
+remove_idle_cells
 
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
