@@ -151,7 +151,14 @@ Floorplan
 ---------
 
 The outline is 2:1, with the long axis west to east, sized at RTL freeze for
-62% utilization (cells, taps and macros over the core). From west to east:
+62% utilization (cells, taps and macros over the core). The frozen netlist,
+with its registers swapped for scan flops, has 93,759 cells of 15,943 um2,
+and the taps take 318 um2 and the 24 macros 16,326 um2, 32,587 um2 in all.
+At 62% that needs 52,560 um2, which at 2:1 is a core of 324.00 x 162.00 um
+(6,000 sites by 600 rows). It fills 62.1%. A margin of 2.16 um (eight rows)
+on every side gives a die of 328.32 x 166.32 um.
+
+From west to east:
 
 1. ingress, against the west pins;
 2. core 0 and core 2, each a full-height slice;

@@ -49,7 +49,8 @@ proc layer_number {name} {
 }
 
 # targets
-set utilization_range {0.60 0.70}
+# a range of its own for the floorplan at freeze (CHECK_UTILIZATION)
+set utilization_range [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : {0.60 0.70}}]
 set slvt_limit 0.35
 set aspect_target 2.0
 set aspect_tolerance 0.02

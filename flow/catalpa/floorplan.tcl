@@ -16,31 +16,14 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # outline
-# About 14,400 um2 of cells, 310 um2 of taps and 16,326 um2 of macros fill 62% of a core of
-# 315.90 x 158.22 um (5,850 sites by 586 rows), twice as wide as tall. The outline stays fixed
-# so that pins and bumps hold still; the run stops if the netlist strays far from that share.
+# The frozen netlist with its scan flops has 15,943 um2 of cells, 318 um2 of taps and 16,326 um2
+# of macros, 62.1% of a core of 324.00 x 162.00 um (6,000 sites by 600 rows), twice as wide as
+# tall. The outline stays fixed so that pins and bumps hold still, and the run stops once the
+# scanned netlist strays from that share.
 set utilization 0.62
-set core_width 315.90
-set core_height 158.22
-set tap_area 310.0
+set core_width 324.00
+set core_height 162.00
 set margin 2.16
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set share [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% full" \
-  $cell_area $macro_area $core_width $core_height [expr {100 * $share}]]
-if {abs($share - $utilization) > 0.03} {
-  error "the netlist fills [format %.1f [expr {100 * $share}]]% of the core, not about 62%: size the outline anew"
-}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -65,6 +48,19 @@ source [file dirname [info script]]/bumps.tcl
 
 # scan flops
 source [file dirname [info script]]/scan_swap.tcl
+
+# utilization at freeze, cells, taps and macros over the core
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used_area [expr {$used_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set share [expr {$used_area / ($core_width * $core_height)}]
+puts [format "outline: core %.2f x %.2f um, %.0f um2 of cells, taps and macros, %.1f%% full" \
+  $core_width $core_height $used_area [expr {100 * $share}]]
+if {abs($share - $utilization) > 0.01} {
+  error "the scanned netlist fills [format %.1f [expr {100 * $share}]]% of the core, not 62%: size the outline anew"
+}
 
 write_stage floorplan
 report_design_area > $reports/floorplan.txt
