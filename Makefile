@@ -127,14 +127,65 @@ clean:
 TARGETS_DEF ?= $(firstword $(shell ls -t $(wildcard $(RESULTS)/place.def $(RESULTS)/clock.def $(RESULTS)/route.def $(RESULTS)/final.def) 2>/dev/null))
 TARGETS := utilization slvt_share slvt_share_netlist outline_aspect
 
+# utilization at RTL freeze is that of the scanned netlist on the floorplan
+FREEZE_UTILIZATION := 0.615 0.625
+
 .PHONY: targets
-targets:
+targets: $(RESULTS)/floorplan.odb
 	@test -n "$(TARGETS_DEF)" -a -f "$(TARGETS_DEF)" || { echo "FAIL targets: no layout DEF under $(RESULTS)"; exit 1; }
 	@echo "targets: $(TARGETS_DEF) and $(NETLIST)"
 	@mkdir -p $(LOGS)
 	@CHECK_DEF=$(TARGETS_DEF) CHECK_NETLIST=$(NETLIST) CHECK_ONLY="$(TARGETS)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/targets.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(LOGS)/targets.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(LOGS)/targets.log; \
+	  echo "targets: utilization at freeze, $(RESULTS)/floorplan.def"; \
+	  CHECK_DEF=$(RESULTS)/floorplan.def CHECK_ONLY=utilization CHECK_UTILIZATION="$(FREEZE_UTILIZATION)" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/targets_freeze.log 2>&1; \
+	  freeze=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(LOGS)/targets_freeze.log; \
+	  [ $$status -eq 0 ] && [ $$freeze -eq 0 ]
+
+# hand-off views: timing models a corner a session, abstract, netlist, constraints by mode,
+# parasitics and GDS
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+views: $(VIEWS)/stamp
+
+$(VIEWS)/stamp: $(RESULTS)/route.odb $(RESULTS)/catalpa.gds flow/catalpa/views.tcl $(SDC) constraints/catalpa_shift.sdc
+	@mkdir -p $(VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: corner $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
+	    { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: constraints of $$mode"; \
+	  VIEW_CORNER=SS VIEW_MODE=$$mode $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || \
+	    { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	cp $(RESULTS)/route.spef $(VIEWS)/catalpa.spef
+	cp $(RESULTS)/catalpa.gds $(VIEWS)/catalpa.gds
+	@touch $@
+
+# the whole sign-off from the committed files, then the project's own checks on the routed block
+SIGNOFF_JOBS := 4
+SIGNOFF_OUT := build/signoff/full
+ROUTED_NETLIST := build/verify/layout/route.v
+
+.PHONY: signoff views
+signoff:
+	$(MAKE) gds views
+	@failed=""; \
+	  signoff run signoff/catalpa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	  $(MAKE) check-stage STAGE=route || failed="$$failed check-stage"; \
+	  $(MAKE) check || failed="$$failed check"; \
+	  $(MAKE) targets || failed="$$failed targets"; \
+	  $(MAKE) scanshift || failed="$$failed scanshift"; \
+	  $(MAKE) xcheck NETLIST=$(ROUTED_NETLIST) || failed="$$failed xcheck"; \
+	  $(MAKE) equiv NETLIST=$(ROUTED_NETLIST) || failed="$$failed equiv"; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: every step passed"
 
 # the flow's rules on a stage's database, apart from what signoff/pending lists
 STAGE ?= place
