@@ -178,11 +178,37 @@ edges leave room for hold buffers.
 Power grid
 ----------
 
-Bumps on a 50 um pitch cover the block, VDD and VSS alternating, and feed M9
-(vertical) and M8 (horizontal) straps. M1 and M2 carry the cell rails, and
-stacked vias reach them at strap crossings. Signals use M1 to M7 only.
+Bumps on a 50 um pitch cover the block, VDD and VSS alternating in both
+directions. The array is centred on the die and holds every position whose
+16 um pad lies on it, 7 columns by 4 rows (14 bumps a rail). They feed M9
+(vertical) and M8 (horizontal) straps of 2 um, the layers' widest metal, on a
+6 um pitch a rail, at the 1 um spacing that the rules require of wide metal.
+M7 straps of 0.288 um on a 5.4 um pitch a rail take the current down to the
+cell rails on M1 and M2 through stacked vias. Signals use M1 to M7 only.
+
+The memories draw most of the power. Their Liberty views carry internal
+power, and sign-off adds the specification's access power to it, so at the
+workload's activity each RAM draws about 5.4 mW and each register file about
+7 mW, 150 mW of the block's 181 mW (run ``signoff-1``). The register files
+draw that on 102 to 234 um2 each, so they get M7 straps of their own on a
+1.08 um pitch, which join each of their M4 supply bars to the M8 straps
+through five via stacks or more. The RAMs keep the core's M7 straps, which
+leaves M6 over them to the signals that cross the columns.
 
 The limit is 3% static drop per rail at 1.25 times the workload's peak power.
 Static drop scales with current, so the limit at the measured power is
-3% / 1.25 = 2.4%, which is 15.1 mV at 0.63 V. The sign-off feed points are
-the bump footprints, never the whole straps.
+3% / 1.25 = 2.4% of the supply, 16.8 mV at the typical corner's 0.7 V at
+which power is measured. The sign-off feed points are the bump footprints,
+points a strap width apart on every strap of the bump's rail under its pad,
+never the whole straps. The grid was sized against the drop that the flow's
+own analysis found with sign-off's instance power of run ``signoff-1``:
+
+======================================================  ======  ======
+Grid                                                    VDD     VSS
+======================================================  ======  ======
+18 bumps, M8 and M9 1.6 um on 8 um, core M7 only        8.7%    7.6%
+28 bumps, M8 and M9 2 um on 6 um, core M7 only          5.3%    5.0%
+as above, register file M7 on 2.16 um                   2.4%    2.8%
+as above, register file M7 on 1.08 um                   1.9%    2.0%
+as above, RAMs also on 1.08 um                          1.9%    2.0%
+======================================================  ======  ======

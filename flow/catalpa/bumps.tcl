@@ -1,5 +1,6 @@
-# bumps on a 50 um grid centred on the die, VDD and VSS alternating in both directions;
-# each bump feeds the M9 straps of its net under its 16 um pad, at three points a strap
+# bumps on a 50 um grid centred on the die, as many as fit on it, VDD and VSS alternating in
+# both directions; each bump feeds the M9 straps of its net that lie under its 16 um pad, at
+# points a strap width apart along the pad
 set bump_pitch 50.0
 set bump_pad 16.0
 set block [ord::get_db_block]
@@ -7,8 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set columns [expr {int($die_width / $bump_pitch)}]
-set rows [expr {int($die_height / $bump_pitch)}]
+set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
@@ -36,7 +37,8 @@ for {set row 0} {$row < $rows} {incr row} {
     foreach strap [dict get $straps $net_name] {
       lassign $strap center width bottom top
       if {abs($center - $x) > ($bump_pad - $width) / 2.0} continue
-      foreach offset [list [expr {-$bump_pad / 4.0}] 0.0 [expr {$bump_pad / 4.0}]] {
+      set reach [expr {($bump_pad - $width) / 2.0}]
+      for {set offset [expr {-$reach}]} {$offset <= $reach + 1e-6} {set offset [expr {$offset + $width}]} {
         set point_y [expr {$y + $offset}]
         if {$point_y > $bottom && $point_y < $top} {
           dict lappend points $net_name [format {["M9", %.3f, %.3f]} $center $point_y]
