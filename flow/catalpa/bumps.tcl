@@ -10,6 +10,10 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
 set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+# the grid was sized for 7 by 4 bumps, and the fourth row fits with 0.32 um to spare
+if {$columns * $rows < 28} {
+  error "bumps: only $columns by $rows bumps fit on the die, where the grid was sized for 7 by 4"
+}
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 

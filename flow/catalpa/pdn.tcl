@@ -6,8 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells
 # The rails on M1 and M2 climb to narrow M7 straps, which feed the M8 and M9 mesh under the
-# bumps. M8 and M9 carry no signals, so their straps take the layers' widest metal (2 um) at
-# the spacing that the rules ask of it (1 um), two thirds of the area.
+# bumps. M8 and M9 carry no signals, so their straps take M8's widest metal (2 um) at the
+# spacing that the rules ask of it (1 um), two thirds of the area; M9 has no width limit but
+# matches M8.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,7 +19,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # pdngen stacks V6 cuts closer than the rules allow unless given a pitch
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-# and its V8 arrays break the spacing rule likewise
+# and its V8 arrays, which at the default pitch fail sign-off's check of the GDS wires
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories
