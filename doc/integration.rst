@@ -65,14 +65,24 @@ register's place in it. ``scan_out`` is low while ``scan_mode`` is low.
 Power
 -----
 
-The block carries its own M8 and M9 mesh (1.6 um straps on an 8 um pitch)
-and expects 18 bumps of 16 um on a 50 um pitch, VDD and VSS alternating in
-both directions, at the places listed in ``flow/catalpa/bumps.toml``. The
+The block carries its own M8 and M9 mesh (2 um straps on a 6 um pitch a
+rail) and expects 28 bumps of 16 um on a 50 um pitch, 7 columns by 4 rows
+centred on the die, VDD and VSS alternating in both directions, at the
+places listed in ``flow/catalpa/bumps.toml``. The
 static drop inside the block, from the bump footprints to the cells, is
-given in the README with the run that measured it. The drop of the chip's
-supply up to the bumps adds to it, and the two together must stay within 3%
-of the supply at 1.25 times the workload's peak power.
+given in the README with the run that measured it. The block's limit, 3% of
+the supply at 1.25 times the workload's peak power, counts from the bump
+footprints, so the drop in the bumps, the package and the board comes on top
+of it and is the chip's to budget.
 
-The memories' views carry no power and have a typical timing view only.
-Every figure that rests on them (memory power, IR drop, and the memory
-paths at SS and FF) is an estimate.
+The bump map assumes the chip's 50 um bump grid. The block's first bump (a
+VDD bump) sits at (14.16, 8.16) um from its lower left corner, so the chip
+must place the block with that point on a VDD site of its grid. A shift by
+one bump pitch swaps VDD and VSS, so copies of the block stand on a multiple
+of 100 um in each direction, 200 um north to south and 400 um east to west
+for this die. The pads come within 0.16 um of the north and south edges.
+
+The memories' Liberty views have a typical timing view only and carry
+internal power of their own, to which sign-off adds the specification's
+access power. Every figure that rests on them (memory power, IR drop, and
+the memory paths at SS and FF) is an estimate.

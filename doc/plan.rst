@@ -181,8 +181,10 @@ Power grid
 Bumps on a 50 um pitch cover the block, VDD and VSS alternating in both
 directions. The array is centred on the die and holds every position whose
 16 um pad lies on it, 7 columns by 4 rows (14 bumps a rail). They feed M9
-(vertical) and M8 (horizontal) straps of 2 um, the layers' widest metal, on a
-6 um pitch a rail, at the 1 um spacing that the rules require of wide metal.
+(vertical) and M8 (horizontal) straps of 2 um, M8's widest metal, on a 6 um
+pitch a rail, at the 1 um spacing that the rules require of wide metal. M9
+has no width limit in the technology LEF and matches M8; wider M9 straps are
+the reserve if the drop grows.
 M7 straps of 0.288 um on a 5.4 um pitch a rail take the current down to the
 cell rails on M1 and M2 through stacked vias. Signals use M1 to M7 only.
 
@@ -201,7 +203,9 @@ Static drop scales with current, so the limit at the measured power is
 which power is measured. The sign-off feed points are the bump footprints,
 points a strap width apart on every strap of the bump's rail under its pad,
 never the whole straps. The grid was sized against the drop that the flow's
-own analysis found with sign-off's instance power of run ``signoff-1``:
+own analysis found with sign-off's instance power of run ``signoff-1``. Like
+every drop figure here, these rest on the specification's memory power and
+are estimates:
 
 ======================================================  ======  ======
 Grid                                                    VDD     VSS

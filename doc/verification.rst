@@ -91,7 +91,8 @@ Target                     Checks                                        Bad inp
 ``make check``             utilization, halos, pin sides, macro          a program macro turned R180
                            orientation, routing layers, scan flops
 ``make targets``           utilization, SLVT share, outline aspect,      every RVT cell renamed SLVT on a 1.5:1 die;
-                           signal layers                                 one routed segment moved to M8
+                           signal layers, utilization at freeze (62%     one routed segment moved to M8; the placed
+                           on the floorplan, within half a point)        DEF (64.2%) judged as the floorplan
 ``make equiv``             the layout's netlist equals the RTL, with     an inverter turned into a buffer
                            ``scan_en`` held low
 ``make xcheck``            four-state start: no unknown control output   a unit reset register's input cut

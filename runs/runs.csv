@@ -7,3 +7,7 @@ timing-1,2026-12-21,58785cb,sign-off timing on route-1,32.5 (func SS),0 (func),1
 cts-2,2026-12-21,working tree after d8d2c8c,clock tree (study of hold buffers),26.7,0,8.4,,,17566,hold buffers 11482 to 1210: chains by clock leaf; hold cells in hold repair; memory clocks 25 ps early; SLVT tree
 route-2,2026-12-21,working tree after d8d2c8c,detailed route (study of margins),23.5,0,3.2,6092 to 13 gcell edges over the adjusted capacity,8 to 0,17657,macros stacked 2.7 um apart; M6 and M7 keep a tenth; hold left to the extracted wires
 route-3,2026-12-21,working tree after e095b44,detailed route and GDS,23.2,0,3.7,11 (32 after the repairs) gcell edges over the adjusted capacity; none over the full capacity,0,17769,port buffers on rst_n scan_clk scan_out; scan_out gated by scan_mode; 1802 hold buffers; 110318 cells
+route-4,2026-12-21,a37ac07,detailed route and GDS,10.5,0,3.2,107 (214 after the repairs) gcell edges over the adjusted capacity; none over the full capacity,0,17861,outline 324.00 x 162.00 um at 62.1% for the frozen netlist; 111473 cells; SLVT 18.2%
+signoff-1,2026-12-21,371eda6,whole sign-off on route-4,15.8 (func SS),0,2.5 (func FF),,0 (drc on 113 of 561 windows),17540,SIGNOFF FAIL: ir 7.95% VDD and 7.53% VSS against 2.4% at 180.6 mW; two stale pending rows; no record row; s_axis_tvalid without a port buffer
+route-5,2026-12-21,working tree after 371eda6,detailed route (grid study),-32.2,-289.2,3.3,779 gcell edges over the adjusted capacity after the repairs,192 (M8 and M9 spacing),17897,M7 on 1.08 um over all 24 memories blocks M6; M8 and M9 straps 0.5 um apart break the wide-metal spacing
+route-6,2026-12-21,2c71f54,detailed route and GDS,14.6,0,3.3,398 (504 after the repairs) gcell edges over the adjusted capacity by one track; none over the full capacity,0,17916,28 bumps; M8 and M9 2 um on 6 um; M7 on 1.08 um over the register files; drop 1.9% and 2.0% by the flow's analysis with signoff-1's power
