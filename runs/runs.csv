@@ -11,3 +11,4 @@ route-4,2026-12-21,a37ac07,detailed route and GDS,10.5,0,3.2,107 (214 after the 
 signoff-1,2026-12-21,371eda6,whole sign-off on route-4,15.8 (func SS),0,2.5 (func FF),,0 (drc on 113 of 561 windows),17540,SIGNOFF FAIL: ir 7.95% VDD and 7.53% VSS against 2.4% at 180.6 mW; two stale pending rows; no record row; s_axis_tvalid without a port buffer
 route-5,2026-12-21,working tree after 371eda6,detailed route (grid study),-32.2,-289.2,3.3,779 gcell edges over the adjusted capacity after the repairs,192 (M8 and M9 spacing),17897,M7 on 1.08 um over all 24 memories blocks M6; M8 and M9 straps 0.5 um apart break the wide-metal spacing
 route-6,2026-12-21,2c71f54,detailed route and GDS,14.6,0,3.3,398 (504 after the repairs) gcell edges over the adjusted capacity by one track; none over the full capacity,0,17916,28 bumps; M8 and M9 2 um on 6 um; M7 on 1.08 um over the register files; drop 1.9% and 2.0% by the flow's analysis with signoff-1's power
+signoff-2,2026-12-21,53eeaaf,whole sign-off on route-6,20.8 (func SS),0,1.6 (func FF),,0 (drc on 113 of 561 windows),17596,SIGNOFF OPEN: only s_axis_tvalid without a port buffer (pending); drop 1.96% VDD and 2.16% VSS at 180.8 mW (estimate); 27 checks passed
