@@ -12,7 +12,7 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# sram power at one access a cycle; the models carry none
+# sram access power at one access a cycle, added to each instance
 [power.macro_mw]
 fakeram_256x128 = 2.0
 fakeram_256x64 = 1.2
@@ -67,3 +67,9 @@ max = 80
 [[goal]]
 figure = "bench_header_interval_cycles"
 max = 16
+
+# outline frozen with the rtl: core 324.00 x 162.00 um at 62% utilization, die 328.32 x 166.32 um
+[[goal]]
+figure = "die_area_um2"
+min = 54600
+max = 54610
