@@ -10,12 +10,32 @@ source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
-# rst_n and scan_clk meet logic right behind their pins, the reset bypass and the clock mux,
-# where sign-off wants a buffer and repair puts none, so each gets one of its own
-foreach port {rst_n scan_clk} {
-  set buffer [insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered]
+# Every port that meets logic gets a buffer behind its pin, found over the block's ports so
+# that none is missed. clk is left to the clock mux at its pin, where the tree starts, and the
+# scan outputs already end on kept buffers. The buffers are kept too, since setup repair may
+# take out a buffer on a port net.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+                -buffer_name port_buffer_$name -net_name port_$name]
   set_dont_touch $buffer
+  incr port_buffers
 }
+puts "ports: $port_buffers buffered at their pins"
 
 # timing-driven placement and repair
 global_placement -timing_driven -density $density

@@ -86,14 +86,19 @@ proc chain_order {items columns} {
   return $order
 }
 
-# scan_in to the first register, each register's QN to the next one's SI, and the last one's
-# QN to scan_out through an AND with scan_mode, so that scan_out stays low in functional
-# operation as the RTL has it, also where the last register has no reset. A buffer drives the
-# port; neither cell is left to repair, so both stand at the pin, and the long wire from the
-# last register is repair's to buffer.
+# scan_in, behind its port buffer once there is one, to the first register, each register's QN
+# to the next one's SI, and the last one's QN to scan_out through an AND with scan_mode, so
+# that scan_out stays low in functional operation as the RTL has it, also where the last
+# register has no reset. A buffer drives the port; neither cell is left to repair, so both
+# stand at the pin, and the long wire from the last register is repair's to buffer.
 proc link_chain {chain registers} {
   set block [ord::get_db_block]
   set feed [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[[$iterm getInst] isDoNotTouch] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
   set position 0
   foreach inst $registers {
     [$inst findITerm SI] connect $feed
@@ -134,7 +139,7 @@ proc remove_idle_cells {} {
   while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|HB\d|INV|CKINV|TIE)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|HB\d|INV|CKINV|TIE)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
