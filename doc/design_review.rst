@@ -4,7 +4,8 @@ Design review
 The block plan was reviewed before design work against the requirements
 alone, by working concrete cases through it, and again by reading it against
 cases of colliding requests. Rows 16 and 17 come from the review of the
-specification while the units were written. Each row gives the case that fails, its severity, the fix
+specification while the units were written, and row 18 from the known gaps
+of the bench. Each row gives the case that fails, its severity, the fix
 that the plan and the Catalpa interface specification now carry, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -167,3 +168,15 @@ Cases of colliding requests
      - A lane-1 ALU instruction waits for one cycle when a result arrives;
        this changes cycles only.
      - ``test=lookup`` (bursts in all cores)
+   * - 18
+     - A packet overruns with lookups queued in its core and second probes in
+       the map engine, and their results return after the core's next packet
+       has issued a lookup into the same register. A stale result that wrote
+       the register or cleared its busy bit would give the new packet a
+       wrong key or value, or let its reader issue before its own result.
+     - high
+     - A program start empties the core's lookup queue and frees the tags of
+       the lookups in it. Each pending entry holds the packet's generation,
+       and a result of another generation neither writes its register nor
+       clears its busy bit, and only frees its tag.
+     - ``test=overrun`` (stale lookups)

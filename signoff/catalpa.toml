@@ -50,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout; scan_en low keeps every scan flop in capture"
+
+# power is averaged over the steady stream of the workload run, without its configuration
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -80,6 +80,8 @@ module catalpa_tb;
   int figure_expected = 0;
   int last_figure_beat = -1;
   int figure_pointer = 0;
+  real workload_start_ns = 0.0;
+  real workload_end_ns = 0.0;
 
   real period_ns;
   string test_name;
@@ -407,6 +409,9 @@ module catalpa_tb;
       measure(cycle);
       check_output(cycle);
       drive_input(cycle);
+      // first and last header of the measured stream, as their first beats come in
+      if (figures_wanted && cycle == figure_first - LATENCY) workload_start_ns = $realtime;
+      if (figures_wanted && cycle == figure_last - LATENCY - 1) workload_end_ns = $realtime;
       if (errors > MAX_ERRORS) begin
         $display("ERROR more than %0d errors, stopped in cycle %0d", MAX_ERRORS, cycle);
         break;
@@ -417,6 +422,10 @@ module catalpa_tb;
       $display("FIGURE latency_min_cycles %0d", latency_min);
       $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE header_interval_cycles %0d", interval_max);
+      if (test_name == "workload") begin
+        $display("FIGURE workload_start_ns %0.3f", workload_start_ns);
+        $display("FIGURE workload_end_ns %0.3f", workload_end_ns);
+      end
       if (latency_min != LATENCY || latency_max != LATENCY) begin
         fail($sformatf("latency from %0d to %0d cycles, not %0d", latency_min, latency_max, LATENCY));
       end

@@ -77,17 +77,34 @@ def workload():
     case.quiet_idle = True
     plan = MapPlan(case.random)
     start(case, default=0xD5)
-    chains = lookup_chains(case, plan, 4, 8)
-    placed = [(SLOT_SIZE * program, programs.workload_loop(case.random, *chains[program]))
-              for program in range(4)]
+
+    # one program a core, its lookups offset by the core number; every key
+    # sits in its first bucket, so a lookup takes one probe
+    placed = []
+    for program in range(4):
+        source = signed32(case.random)
+        chains = []
+        for _ in programs.WORKLOAD_CHAINS:
+            values = []
+            places = []
+            while len(values) < 8:
+                value = signed32(case.random)
+                place = plan.place(wide(value) << 64 | wide(source))
+                if place is not None:
+                    values.append(value)
+                    places.append(place)
+            for index, place in enumerate(places):
+                case.map_set(*place, wide(values[index]) << 64 | wide(source), wide(values[(index + 1) % 8]))
+            chains.append(values)
+        placed.append((2 * SLOT_SIZE * program, programs.workload_stream(case.random, source, chains, program)))
     case.load_image(image_of(placed))
-    case.set_entries([SLOT_SIZE * program for program in range(4)])
+    case.set_entries([2 * SLOT_SIZE * program for program in range(4)])
 
     case.label("workload")
     case.cycle += 64
     first = case.cycle
     for _ in range(320):
-        last = case.ordinary(case.random.randrange(4))
+        last = case.ordinary(case.next_core() % 4)
     case.figures = (first, last)
     return case
 
@@ -321,7 +338,56 @@ def overrun():
     rounds.append([test("exit at 50", programs.exit_after(50, 0x50), None, 6),
                    test("exit at 59", programs.exit_after(59, 0x59), None, 7)] * (case.cores // 2))
     case.run_tests(rounds)
+    case.run_tests(stale_lookups(case, plan))
     return case
+
+
+# A loaded map engine may take well over the 12 cycles of an idle one, so
+# the late bound of the follower allows 30.
+FLUSH_TIMING = ebpf.Timing(lookup_latency=30)
+
+
+def stale_lookups(case, plan, rounds=3):
+    """Every core overruns while it streams lookups that hit only in their
+    second bucket, so that some wait in its queue and some are between
+    probes when its next packet starts.  That packet looks up other keys
+    into two of the same registers and reads them while the stale results
+    come back."""
+    rng = case.random
+
+    def stored(second):
+        while True:
+            high = signed32(rng)
+            key = wide(high) << 64 | 0x400
+            place = plan.place(key, second=second)
+            if place is not None:
+                case.map_set(*place, key, rng.getrandbits(64))
+                return high
+
+    # closed chains in second buckets: key {v, 0x400} gives the next v
+    heads = []
+    for _ in range(6):
+        chain = []
+        while len(chain) < 6:
+            value = wide(signed32(rng) if not chain else rng.getrandbits(64))
+            place = plan.place(value << 64 | 0x400, second=True)
+            if place is not None:
+                chain.append((value, place))
+        for index, (value, place) in enumerate(chain):
+            case.map_set(*place, value << 64 | 0x400, chain[(index + 1) % len(chain)][0])
+        heads.append(ebpf.signed(chain[0][0], 64))
+
+    result = []
+    for round_ in range(rounds):
+        start_ = 20 + 12 * round_
+        overruns = [test(f"flush overrun {start_} {core}",
+                         programs.flush_overrun(heads[core:] + heads[:core], start_), None, 2)
+                    for core in range(case.cores)]
+        followers = [test(f"flush follower {round_} {core}",
+                          programs.flush_follower(stored(core % 2 == 1), stored(False)), None, 3, FLUSH_TIMING)
+                     for core in range(case.cores)]
+        result += [overruns, followers]
+    return result
 
 
 def config():

@@ -68,6 +68,101 @@ def workload_loop(rng, source, values):
     """
 
 
+WORKLOAD_CHAINS = ["r0", "r5", "r6", "r7", "r8"]
+WORKLOAD_LOOKUP_GAPS = [3, 3, 3, 3, 3, 4]
+WORKLOAD_CONTEXT_STORES = [("stdw [r1+104]", 0x3C5A_A5C3), ("stw [r1+116]", -0x0F1E_2D3C)]
+
+
+def workload_stream(rng, source, chains, phase):
+    """Straight code that fills both lanes in every issue cycle: an ALU
+    operation on r2 or a load or store in lane 0, and a load, a store or a
+    lookup in lane 1, with one memory access a cycle.  Lane 1 holds no ALU
+    operation, because a lookup result takes its write port.  The lookups
+    follow one closed chain per register of WORKLOAD_CHAINS (key {v[i],
+    source} gives v[i+1]), a lookup every three or four cycles from cycle
+    10 + phase.  Loads go to r3 and r4 in turn.  Accesses stay on the stack
+    until the header copy ends, and every context store writes one of two
+    constants, so the packet leaves with the same context whatever number
+    of pairs issued."""
+    lookups = set()
+    cycle = 10 + phase
+    while cycle <= 59:
+        lookups.add(cycle)
+        cycle += WORKLOAD_LOOKUP_GAPS[len(lookups) % len(WORKLOAD_LOOKUP_GAPS)]
+
+    setup = [("r9", source)] + [(register, chain[0]) for register, chain in zip(WORKLOAD_CHAINS, chains)]
+    set_at = {}
+    ready = {"r2": 0, "r3": 0, "r4": 0, "r9": 0}
+    stored = []
+    first_stores = list(WORKLOAD_CONTEXT_STORES)
+    memory_turn = 0
+    load_turn = 0
+    lookup_turn = 0
+    lines = []
+
+    def alu():
+        if setup:
+            register, value = setup.pop(0)
+            set_at[register] = now
+            return f"mov {register}, {value}"
+        sources = [name for name in ("r2", "r3", "r4", "r9") if ready[name] <= now]
+        operation = rng.choice(["add", "sub", "xor", "or", "and", "add32", "xor32", "sub32", "lsh", "rsh", "arsh",
+                                "bswap64", "neg"])
+        if operation == "bswap64":
+            return "bswap64 r2"
+        if operation == "neg":
+            return "neg r2"
+        if operation in ("lsh", "rsh", "arsh"):
+            return f"{operation} r2, {rng.choice(sources) if rng.random() < 0.3 else rng.randrange(64)}"
+        if rng.random() < 0.6:
+            return f"{operation} r2, {rng.choice(sources)}"
+        return f"{operation} r2, {signed(rng.getrandbits(32), 32)}"
+
+    def memory(lane):
+        nonlocal memory_turn, load_turn
+        # both constants are stored first, inside the late bound's reach
+        if now >= 20 and first_stores:
+            place, value = first_stores.pop(0)
+            return f"{place}, {value}"
+        kinds = ["stack store", "stack store", "stack load"] if now < 20 else \
+            ["context load", "stack store", "context store", "stack load"]
+        kind = kinds[memory_turn % len(kinds)]
+        memory_turn += 1
+        if kind == "stack load" and not stored:
+            kind = "stack store"
+        target = ["r3", "r4"][load_turn % 2]
+        if kind.endswith("load") and ready[target] > now:
+            kind = "stack store"
+        if kind.endswith("load"):
+            load_turn += 1
+            ready[target] = now + 3
+            if kind == "stack load":
+                return f"ldxdw {target}, [r10-{rng.choice(stored)}]"
+            size, step = rng.choice([("dw", 8), ("w", 4), ("h", 2), ("b", 1)])
+            return f"ldx{size} {target}, [r1+{8 + step * rng.randrange(120 // step)}]"
+        if kind == "context store":
+            place, value = WORKLOAD_CONTEXT_STORES[memory_turn // 4 % 2]
+            return f"{place}, {value}"
+        offset = 8 * (1 + rng.randrange(16))
+        if offset not in stored:
+            stored.append(offset)
+        values = [name for name in ("r3", "r4") + (("r2",) if lane == 0 else ()) if ready[name] <= now]
+        if not values:
+            return f"stdw [r10-{offset}], {signed(rng.getrandbits(32), 32)}"
+        return f"stxdw [r10-{offset}], {rng.choice(values)}"
+
+    for now in range(7, 63):
+        if now in lookups:
+            register = WORKLOAD_CHAINS[lookup_turn % len(WORKLOAD_CHAINS)]
+            lookup_turn += 1
+            if now - set_at.get(register, now) < 2 or now - set_at.get("r9", now) < 2:
+                raise ValueError(f"lookup on {register} in cycle {now} comes before its key is set")
+            lines += [memory(0), f"lookup {register}, r9"]
+        else:
+            lines += [alu(), memory(1)]
+    return "\n".join(lines + ["spin:", "ja spin"]) + "\n"
+
+
 # lookups
 
 FIRST_ISSUE = """
@@ -380,6 +475,44 @@ DIVIDE_AND_LOOKUP = """
     mov r0, r8
     exit
 """
+
+
+# stale lookups
+
+def flush_overrun(highs, start):
+    """From cycle start until the budget ends, lookups of {R, r10} into r2,
+    r4, r6, r7, r8 and r9 in turn, R starting at highs[i] and then taking
+    each result, so that a lookup waits only for the last one of its own
+    register."""
+    registers = (2, 4, 6, 7, 8, 9)
+    lines = [f"mov r{register}, {high}" for register, high in zip(registers, highs)]
+    lines += ["wait:", "ktime", f"jlt r0, {start}, wait", "loop:"]
+    lines += [f"lookup r{register}, r10" for register in registers]
+    lines.append("ja loop")
+    return "\n".join(lines)
+
+
+def flush_follower(first, second):
+    """Lookups of {first, r10} into r2 and {second, r10} into r4 at the
+    first issue cycles, read at once and again after cycle 40.  The values
+    go to words 1 to 4 and their XOR is the verdict."""
+    return f"""
+        mov r2, {first}
+        mov r4, {second}
+        lookup r2, r10
+        lookup r4, r10
+        mov r5, r2
+        xor r5, r4
+        stxdw [r1+8], r2
+        stxdw [r1+16], r4
+    wait:
+        ktime
+        jlt r0, 40, wait
+        stxdw [r1+24], r2
+        stxdw [r1+32], r4
+        mov r0, r5
+        exit
+    """
 
 
 # configuration
