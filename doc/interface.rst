@@ -153,6 +153,22 @@ that issued stays in the context. Results of its lookups and of a multiply or
 divide still in flight are discarded, and nothing of the packet reaches the
 next packet on that core.
 
+A program word holds two instructions, the one at the even index first. Both
+issue in one cycle when the first can issue in that cycle, the second could
+issue in it alone, and
+
+* the first is not a jump or ``exit``,
+* the second neither reads nor writes the register that the first writes (a
+  store writes none),
+* at most one of them is a load or store, and at most one a multiply,
+  divide, modulo or lookup,
+* the second is not an ALU instruction, or no lookup result reaches the core
+  in that cycle.
+
+The next word can then issue in the next cycle. Where the two do not pair,
+the second issues alone in a later cycle. A program sees pairing only through
+``ktime`` and its budget.
+
 Lookups
 ~~~~~~~
 

@@ -40,7 +40,8 @@ Run                        Checks
 ``test=context``           early loads while the previous packet drains, late stores,
                            unaligned and wrapping accesses, the stack
 ``test=instructions``      every opcode with K and X, shift edges, division by zero, byte
-                           swaps, jumps, illegal encodings, multiply and divide hazards
+                           swaps, jumps, illegal encodings, multiply and divide hazards,
+                           the pairing rate (below)
 ``test=random +seed=N``    random programs and traffic, seeds 1 to 3
 =========================  =================================================================
 
@@ -85,30 +86,86 @@ a result of any generation clears its busy bit     cycle 3358, ``flush follower 
 a program start keeps the queued lookups           cycle 3358, ``flush follower 0 0``
 =================================================  =====================================
 
+Pairing
+-------
+
+The interface specification states when the two instructions of a program
+word issue in one cycle (section "Slot cycles inside a core"). The model's
+late bound follows that rule for the headers of the pairing test alone
+(``Timing(pairing=True)``), and every other header keeps one instruction a
+cycle. In that bound the second instruction of a word issues in the cycle of
+the first when all of these hold:
+
+* the first is not a jump, ``call`` or ``exit``,
+* the second neither reads nor writes the register that the first writes,
+* the two hold at most one load or store and at most one multiply, divide,
+  modulo or lookup,
+* the second is ready in that cycle by the late bound's own latencies,
+* the second is not an ALU instruction or ``ktime`` within the lookup latency
+  after a lookup, because a result may reach the core in any of those cycles.
+
+A ``ktime`` first is taken not to pair, since the specification lists
+``call`` among the jumps. Both choices can only make the late bound later.
+
+``test=instructions`` ends with one round of the pairing test on every core.
+The program reads ``ktime`` as the second instruction of a word, runs 26
+words that the rule pairs, and reads ``ktime`` again as the first instruction
+of the next word. The difference is 27 cycles at the early bound and at the
+late bound, and the verdict is 1 when it is at most 27, else 0x80 with the
+difference. Among the 26 words are:
+
+* eight stores, each with an ALU instruction that reads the store's base
+  register as the second (R10 on the stack, R1 in the context from slot 25),
+* three multiplies and a lookup, each with an independent second
+  instruction.
+
+Every operand is set at least one word ahead, no word before the lookup
+writes its key, and the lookup is the last word, so that no ALU instruction
+issues as a second while its result can arrive. Stores are three cycles
+apart, as the late bound holds the memory port for three cycles. The
+multiplies are 12 cycles apart, and the bound takes the unit as free once
+the result can be read (``multiply_latency=12``). The specification gives
+the reader's 12 cycles but no time for the unit. A first version with the
+multiplies 10 cycles apart failed on the RTL with verdict 0x9C (28 cycles),
+and a monitor on the issue stage (not part of the bench) showed the unit
+busy for 11 cycles after each multiply.
+
+With the rule changed the same way, the model gives 31 cycles for a core
+that never pairs a multiply or lookup first, and 35 for one that does not
+pair a store with a reader of its base register. The two mutants of these
+kinds in the seed 2 draw (below) made the test fail on the RTL with verdicts
+0x9F (31 cycles) on core 2 and 0xA9 (41 cycles) on core 0. The second costs
+6 cycles more than the model's 35, because that fault also takes the first
+stack store as a write of R10, so the next stack store waits for the end of
+the header copy. A monitor run on a copy of the RTL with the fault planted
+in every core showed that wait from slot 14 to slot 20.
+
 Mutants and coverage
 --------------------
 
 The sign-off command draws its mutants from the RTL. Its mutant and
-coverage checks were run on the RTL of commit ``3f11042`` with the bench and
-cases described here (``signoff run signoff/catalpa.toml --only
-mutants,coverage``, seed 1, and the mutant check again with ``--seed 2``):
+coverage checks were run on the RTL of commit ``fc2db6c`` with the bench and
+cases described here, the pairing test included:
+
+* ``signoff run signoff/catalpa.toml --only mutants,coverage -j 4`` (seed 1),
+* ``signoff run signoff/catalpa.toml --only mutants -j 4 --seed 2``.
 
 =====================================  ==================  ==================
 Figure                                 seed 1              seed 2
 =====================================  ==================  ==================
 mutants caught, all modules            27 of 30            29 of 30
-mutants caught, control logic          18 of 20            17 of 20
+mutants caught, control logic          18 of 20            19 of 20
 mutants proved equivalent and redrawn  1                   1
 lines covered                          956 of 956 (100%)   not run
 branches covered                       383 of 385 (99.5%)  not run
 =====================================  ==================  ==================
 
 The two branches missed are the scan mode arms of ``clock_mux`` and
-``reset_sync``. The mutant figures are those that the same seeds gave on
-commit ``bdc2f68``, before the stale-lookup rounds. Neither draw places a
-mutant in the generation compare or in the flush of the lookup queue. No
-test written from the specification reaches the survivors, for these
-reasons:
+``reset_sync``. The pairing test catches the two mutants of seed 2 that
+survived before it, and every other mutant keeps its verdict. Neither draw
+places a mutant in the generation compare or in the flush of the lookup
+queue. No test written from the specification reaches the survivors, for
+these reasons:
 
 =========================================  ============================================================
 Survivor                                   Reason
@@ -126,9 +183,6 @@ tag 2 never offered by the tag allocator   a skipped tag changes nothing until t
 illegal instruction never flagged          the core then stalls on the instruction until slot 59 and
 (core 2, seed 1)                           overruns, which is the outcome that the specification gives
                                            an illegal instruction (below)
-lane 0 always marked as writing (core 0,   issue rate only (below)
-seed 2), a lane-0 multiply, divide or
-lookup never paired (core 2, seed 2)
 =========================================  ============================================================
 
 An illegal instruction is visible at the ports only through the default
@@ -140,21 +194,11 @@ instruction issues nothing after it, so it also writes nothing that a port
 shows. ``test=instructions`` checks the verdict and the stores of every
 illegal encoding.
 
-The two pairing survivors only lower the issue rate. A program that ends
-inside its budget only when its pairs issue together would show them by its
-verdict, since the core would then overrun and take the default verdict.
-The specification allows such a core, as it requires no instruction to
-issue with another. The model therefore bounds every program between two
-instructions a cycle and one, and rejects a program whose verdict differs
-between the bounds. A test needs a pairing rule in the specification and a
-late bound in the model that follows it. It would also need a tight margin.
-A lane-0 multiply that does not pair costs one cycle, and the next multiply
-waits for the unit, so a program holds only a few of them in 53 issue
-cycles, and it must end within that many cycles of slot 59.
-
-Known gaps of the bench: the pairing rate is not checked, counter wrap at
-2^32 is not run, the per-core 64-cycle spacing rule cannot be broken alone
-with four cores, and scan mode is not exercised by the bench.
+Known gaps of the bench: the pairing rate is timed only for the words of
+the pairing test, so pairs with a load, a divide or modulo first or a jump
+second are not timed, nor is the rule on arriving lookup results. Counter
+wrap at 2^32 is not run, the per-core 64-cycle spacing rule cannot be broken
+alone with four cores, and scan mode is not exercised by the bench.
 
 Checks of the netlists and the layout
 -------------------------------------

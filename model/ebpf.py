@@ -38,6 +38,11 @@ CLASS_JMP = 0x05
 CLASS_JMP32 = 0x06
 
 
+MEMORY_KINDS = ("load", "store")
+UNIT_KINDS = ("muldiv", "lookup")
+ALU_KINDS = ("alu", "muldiv", "call")
+
+
 class ModelError(Exception):
     """The stimulus asks for an outcome that the specification leaves open."""
 
@@ -199,11 +204,16 @@ class Timing:
     be generous; the first context store is placed a few cycles after the
     earliest cycle the specification allows.  The early bound issues two instructions every
     cycle from cycle 7, which no design can beat.
+
+    With pairing set, the late bound issues the second instruction of a
+    program word in the cycle of the first wherever the pairing rule of the
+    specification holds and the second is ready then by the rules above.
     """
 
     def __init__(self, lookup_latency=12, load_latency=3, multiply_latency=10,
                  divide_latency=36, branch_penalty=3, access_cycles=3, split_access_cycles=6,
-                 first_context_store=23):
+                 first_context_store=23, pairing=False):
+        self.pairing = pairing
         self.lookup_latency = lookup_latency
         self.load_latency = load_latency
         self.multiply_latency = multiply_latency
@@ -252,6 +262,8 @@ class Interpreter:
         self.ready = [0] * 11
         self.unit_free = 0
         self.memory_free = 0
+        self.previous = None
+        self.lookups_out = []
 
     # register use
 
@@ -265,11 +277,13 @@ class Interpreter:
 
     # timing
 
-    def issue(self, sources, destination=None, unit=None, context_store=False, access=None):
+    def issue(self, sources, destination=None, unit=None, context_store=False, access=None, kind="alu"):
         early = FIRST_ISSUE + self.steps // 2
         if context_store:
             early = max(early, CONTEXT_STORE)
         late = self.late_next
+        if self.timing.pairing and self.pairs(sources, destination, kind):
+            late = self.previous[1]
         for register in sources:
             late = max(late, self.ready[register])
         if destination is not None:
@@ -284,9 +298,32 @@ class Interpreter:
         self.early = early
         self.late = late
         self.late_next = late + 1
+        self.previous = (self.pc, late, kind, destination)
+        if kind == "lookup":
+            self.lookups_out.append(late)
         if self.now() > LAST_ISSUE:
             raise _Overrun()
         return early, late
+
+    def pairs(self, sources, destination, kind):
+        """Whether the rule lets this instruction issue with the first of its word."""
+        if self.previous is None or self.pc % 2 == 0 or self.previous[0] != self.pc - 1:
+            return False
+        _, cycle, first_kind, written = self.previous
+        # call sits among the jumps, so a ktime first is not taken to pair
+        if first_kind in ("jump", "call", "exit"):
+            return False
+        if written is not None and (written in sources or written == destination):
+            return False
+        if first_kind in MEMORY_KINDS and kind in MEMORY_KINDS:
+            return False
+        if first_kind in UNIT_KINDS and kind in UNIT_KINDS:
+            return False
+        # a lookup result can reach the core in any cycle up to its latency
+        if kind in ALU_KINDS and any(start < cycle <= start + self.timing.lookup_latency
+                                     for start in self.lookups_out):
+            return False
+        return True
 
     def access_cycles(self, address, size):
         if (address % 8) + size > 8:
@@ -374,7 +411,7 @@ class Interpreter:
             size = SIZE_BYTES[opcode & 0x18]
             address = (self.registers[src] + offset) & 0x3FF
             cycles = self.access_cycles(address, size)
-            self.issue([src], dst, access=cycles)
+            self.issue([src], dst, access=cycles, kind="load")
             self.registers[dst] = self.load(address, size)
             self.ready_after(dst, self.timing.load_latency + cycles)
         elif opcode in (0x63, 0x6B, 0x73, 0x7B, 0x62, 0x6A, 0x72, 0x7A):
@@ -389,7 +426,8 @@ class Interpreter:
                 sources = [dst]
             address = (self.registers[dst] + offset) & 0x3FF
             size = SIZE_BYTES[opcode & 0x18]
-            self.issue(sources, context_store=address < 0x200, access=self.access_cycles(address, size))
+            self.issue(sources, context_store=address < 0x200, access=self.access_cycles(address, size),
+                       kind="store")
             self.store(address, size, value)
         else:
             self.illegal()
@@ -422,7 +460,7 @@ class Interpreter:
         sources = [dst] if code != 0xB0 else []
         if use_source:
             sources.append(src)
-        self.issue(sources, dst, unit)
+        self.issue(sources, dst, unit, kind="alu" if unit is None else "muldiv")
         if unit is not None:
             self.unit_free = self.late + latency
         self.ready_after(dst, latency)
@@ -439,14 +477,14 @@ class Interpreter:
         if code == 0x00:
             if opcode != 0x05:
                 self.illegal()
-            self.issue([])
+            self.issue([], kind="jump")
             self.taken()
             self.pc = (self.pc + 1 + offset) % SLOTS
             return None
         if code == 0x80:
             if opcode != 0x85 or imm != HELPER_KTIME:
                 self.illegal()
-            self.issue([], 0)
+            self.issue([], 0, kind="call")
             self.registers[0] = self.now()
             self.ready_after(0, 1)
             self.pc = (self.pc + 1) % SLOTS
@@ -454,13 +492,13 @@ class Interpreter:
         if code == 0x90:
             if opcode != 0x95:
                 self.illegal()
-            self.issue([0])
+            self.issue([0], kind="exit")
             return self.finish(True, self.registers[0] & MASK8)
         if code == 0xE0:
             if opcode != 0xE5:
                 self.illegal()
             self.check_registers(dst, src)
-            self.issue([dst, src], dst)
+            self.issue([dst, src], dst, kind="lookup")
             key = (self.registers[dst] << 64) | self.registers[src]
             self.registers[dst] = self.map_lookup(key) & MASK64
             self.ready_after(dst, self.timing.lookup_latency)
@@ -471,11 +509,11 @@ class Interpreter:
 
         if use_source:
             self.check_registers(dst, src)
-            self.issue([dst, src])
+            self.issue([dst, src], kind="jump")
             right = self.registers[src]
         else:
             self.check_registers(dst)
-            self.issue([dst])
+            self.issue([dst], kind="jump")
             right = imm & MASK64
         left = self.registers[dst]
         bits = 64 if wide else 32

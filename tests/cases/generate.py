@@ -1012,8 +1012,19 @@ def instructions():
     rounds = pack(tests, case.cores)
     rounds.append([test("far jump forward", programs.far_jump(SLOT_SIZE * 7 + 1, 62, False), None, 7),
                    test("far jump backward", programs.far_jump(1, 62, True), None, 0)])
+    pairs = []
+    for core in range(case.cores):
+        values = [signed32(rng) for _ in range(5)]
+        pairs.append(test(f"pairing {core}", programs.pairing(values[0], values[1:]), None, 3, PAIRING_TIMING))
+    rounds.append(pairs)
     case.run_tests(rounds)
     return case
+
+
+# The pairing test runs 63 instructions, which one a cycle would overrun,
+# so its late bound pairs words by the rule of the specification.  The
+# multiply unit is taken to be free when the result can be read.
+PAIRING_TIMING = ebpf.Timing(multiply_latency=12, pairing=True)
 
 
 def random_run(seed, attempt=0):

@@ -795,6 +795,83 @@ def muldiv_hazards(steps, wide, operand_value=None):
     return "\n".join(lines + ["mov r0, r4", "exit"])
 
 
+def pairing(high, values):
+    """Words that the pairing rule issues in one cycle each, timed by ktime:
+    stores with a second instruction that reads their base register, and
+    multiplies and a lookup with an independent second instruction.  The
+    first ktime ends a pair and the second starts a word, so the 26 words
+    between them take 27 cycles, and each word that a core splits adds
+    one.  Multiplies are 12 cycles apart, and stores 3.  Verdict 1 within
+    27 cycles, else 0x80 with the difference."""
+    a, b, c, d = values
+    return f"""
+        mov r4, {a}
+        mov r5, {b}
+        mov r2, {high}
+        ktime
+        mul r4, r5
+        mov r6, r0
+        stxdw [r10-8], r5
+        mov r3, r10
+        add r0, r5
+        add r3, 0x11
+        xor r0, r3
+        lsh r3, 3
+        stxdw [r10-16], r5
+        add r3, r10
+        mov r8, {c}
+        sub r3, r5
+        or r0, r5
+        arsh r3, 1
+        stxdw [r10-24], r5
+        xor r3, r10
+        add r0, r3
+        rsh r3, 2
+        mov r9, {d}
+        add r3, 9
+        stxdw [r10-32], r0
+        mov r7, r10
+        add r0, r3
+        xor r3, r7
+        mul r8, r5
+        xor r3, r0
+        stxdw [r10-40], r7
+        sub r3, r10
+        add r0, r3
+        lsh r7, 1
+        xor r0, r5
+        neg r3
+        stxdw [r1+80], r7
+        add r3, r1
+        xor r0, r3
+        neg r3
+        add r7, 7
+        xor r3, r5
+        stxdw [r1+88], r0
+        xor r3, r1
+        add r0, r3
+        lsh r3, 5
+        xor r0, r5
+        add r3, r7
+        stxdw [r1+96], r7
+        sub r3, r1
+        add r7, r3
+        xor r0, r5
+        mul r9, r5
+        add r3, r0
+        lookup r2, r10
+        stxdw [r1+104], r7
+        ktime
+        sub r0, r6
+        jgt r0, 27, slow
+        mov r0, 1
+        exit
+    slow:
+        or r0, 0x80
+        exit
+    """
+
+
 def shifts(counts, wide, register_form):
     suffix = "" if wide else "32"
     lines = ["ldxdw r2, [r1+8]"]
