@@ -144,7 +144,7 @@ targets: $(RESULTS)/floorplan.odb
 	  freeze=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(LOGS)/targets_freeze.log; \
 	  [ $$status -eq 0 ] && [ $$freeze -eq 0 ]
 
-# hand-off views: timing models a corner a session, abstract, netlist, constraints by mode,
+# hand-off views: timing models a corner a session, abstract, netlists, constraints by mode,
 # parasitics and GDS
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := SS TT FF
@@ -153,20 +153,34 @@ VIEW_MODES := func shift
 views: $(VIEWS)/stamp
 
 $(VIEWS)/stamp: $(RESULTS)/route.odb $(RESULTS)/catalpa.gds flow/catalpa/views.tcl $(SDC) constraints/catalpa_shift.sdc
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: corner $$corner"; \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
-	    { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode at $$corner"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 || \
+	      { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	  echo "views: constraints of $$mode"; \
-	  VIEW_CORNER=SS VIEW_MODE=$$mode $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || \
+	  VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_SDC=1 $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || \
 	    { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
 	done
-	cp $(RESULTS)/route.spef $(VIEWS)/catalpa.spef
 	cp $(RESULTS)/catalpa.gds $(VIEWS)/catalpa.gds
 	@touch $@
+
+# the timing models against the routed block, port by port at every corner
+# The models read 2 to 4 ps pessimistic wherever the late clock tree counts (output setup and
+# input hold), so ports may differ by 5 ps, half the hold uncertainty. A lost derate or a lost
+# insertion delay moves a port by 25 ps or more.
+VIEW_TOLERANCE := 5
+# rst_n is bounded by set_max_delay -ignore_clock_latency, which a model's check arc cannot
+# carry, so its setup is shown and not judged; the integration notes give its own delay
+VIEW_ASYNCHRONOUS := rst_n
+.PHONY: check-views
+check-views: $(VIEWS)/stamp
+	python3 scripts/check_views.py $(VIEWS) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE) --threads 4 \
+	  --asynchronous $(VIEW_ASYNCHRONOUS) --work $(REPORTS)/check_views
 
 # the whole sign-off from the committed files, then the project's own checks on the routed block
 SIGNOFF_JOBS := 4
@@ -177,13 +191,17 @@ ROUTED_NETLIST := build/verify/layout/route.v
 signoff:
 	$(MAKE) gds views
 	@failed=""; \
-	  signoff run signoff/catalpa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	  mkdir -p $(dir $(SIGNOFF_OUT)); \
+	  signoff run signoff/catalpa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	  tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	  $(MAKE) check-stage STAGE=route || failed="$$failed check-stage"; \
 	  $(MAKE) check || failed="$$failed check"; \
 	  $(MAKE) targets || failed="$$failed targets"; \
 	  $(MAKE) scanshift || failed="$$failed scanshift"; \
 	  $(MAKE) xcheck NETLIST=$(ROUTED_NETLIST) || failed="$$failed xcheck"; \
 	  $(MAKE) equiv NETLIST=$(ROUTED_NETLIST) || failed="$$failed equiv"; \
+	  $(MAKE) tree || failed="$$failed tree"; \
+	  $(MAKE) check-views || failed="$$failed check-views"; \
 	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	  echo "make signoff: every step passed"
 
