@@ -2,87 +2,195 @@ Integration notes
 =================
 
 The block is handed over as one hard macro of 328.32 x 166.32 um, with
-signals on M1 to M7 and its supplies on M8 and M9 under the chip's bumps.
-``make views`` writes the views below into ``build/flow/results/views`` from
-the routed database.
+signals on M1 to M7 and its supplies on an M8 and M9 mesh that the chip's
+bumps feed directly. It runs one functional clock, ``clk`` at 833 ps, and a
+scan shift clock, ``scan_clk`` at 10 ns, which meet in the block's own
+clock mux.
 
-==========================  ===================================================
-File                        Content
-==========================  ===================================================
-``catalpa.gds``             layout, with the memories as empty cells
-``catalpa.lef``             abstract, pins on M4 and M5, obstructions on M1 to
-                            M9
-``catalpa.v``               routed netlist
-``catalpa.spef``            parasitics extracted by the flow
-``catalpa_ss.lib``,         timing models at SS (0.63 V, 100 C), TT and FF,
-``catalpa_tt.lib``,         each written in a session of its own
+Views
+-----
+
+``make views`` writes the views below into ``build/flow/results/views`` from
+the routed database, each timing model and parasitics file in a session of
+its own corner, since with several corners loaded the fast model takes the
+slow corner's delays.
+
+==============================  ====================================================
+File                            Content
+==============================  ====================================================
+``catalpa.gds``                 layout merged with the kit's cells; the memories are
+                                empty cells, since the kit has no layout for them
+``catalpa.lef``                 abstract: outline, signal pins on M4 and M5, the
+                                M8 and M9 straps and their V8 arrays as ``VDD``
+                                (power) and ``VSS`` (ground) pins, obstructions
+                                over the whole die on M1 to M9
+``catalpa.v``                   routed netlist for timing, without taps and fill
+``catalpa_lvs.v``               routed netlist with every cell (taps and fill
+                                too) and ``VDD`` and ``VSS`` as ports
+``catalpa_ss.spef``,            parasitics extracted in each corner's session
+``catalpa_tt.spef``,
+``catalpa_ff.spef``
+``catalpa_ss.lib``,             timing models of mode func at SS (0.63 V, 100 C), TT
+``catalpa_tt.lib``,             and FF, with the clock insertion delay
 ``catalpa_ff.lib``
-``catalpa_func.sdc``,       constraints of modes func and shift as the timer
-``catalpa_shift.sdc``       holds them on the routed block
-==========================  ===================================================
+``catalpa_shift_ss.lib`` and    timing models of mode shift at the same corners
+TT, FF
+``catalpa_func.sdc``,           constraints of modes func and shift as the timer
+``catalpa_shift.sdc``           holds them on the routed block
+==============================  ====================================================
+
+The kit has one set of extraction rules, so the three parasitics files give
+every net the same capacitance. Their resistor networks differ on about 60
+nets, by up to 59 ohm, because each corner is extracted in a session of its
+own; each model is timed on its own corner's file.
+
+The obstructions cover M8 and M9 under the supply pins as well, so the chip
+reaches the mesh only through the ``VDD`` and ``VSS`` pin shapes and the
+bumps above them. V9 and the pad layer are not obstructed.
+
+``make check-views`` times the routed block and each func model under the
+same port constraints and requires the worst setup and hold slack at every
+port to agree within 5 ps. The models read 2 to 4 ps pessimistic where the
+late clock tree counts (output setup and input hold). The setup of
+``rst_n`` is shown and not judged, for the reason given under Reset.
 
 Pins
 ----
 
-The west edge carries the input stream on M4, the east edge the output
-stream on M4, and the north edge the clocks, the reset and the scan ports on
-M5, between the map engine's second and third memory columns. No pin sits
-above a memory.
+==========  ======  ==================================================  ===================
+Edge        Layer   Pins                                                Range along the
+                                                                        edge (um)
+==========  ======  ==================================================  ===================
+west        M4      ``s_axis_tdata[511:0]``, ``s_axis_tvalid``,         y 39.180 to 164.268
+                    ``s_axis_tlast``
+east        M4      ``m_axis_tdata[511:0]``, ``m_axis_tvalid``,         y 64.332 to 161.484
+                    ``m_axis_tlast``
+north       M5      ``clk``, ``rst_n``, ``scan_clk``, ``scan_mode``,    x 157.356 to 163.692
+                    ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+==========  ======  ==================================================  ===================
 
-Every input is timed from a BUFx2 and every output into 5 fF (10 fF on the
-east stream). The port budgets count from the mean clock arrival at the
-registers, not from the clock pin, so the chip's timing of a port path is
-the block's budget (330 ps west, 420 ps east, half the period on the north
-edge) plus the chip's own wire. The registers at the west and east ports are
-held within 5% of the period (41.7 ps) of that mean.
+Each pin is 0.084 x 0.024 um. The north pins lie between the map engine's
+second and third memory columns, and no pin sits above a memory. Every port
+but ``clk`` meets a buffer of the block's own right behind its pin, and
+``clk`` meets the clock mux.
 
-Clocks and reset
-----------------
+The block's constraints assume that each input is driven by a BUFx2 and
+that each output drives 10 fF on the east stream and 5 fF on ``scan_out``.
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin, and the chip owns the rest of the
+period:
 
-``clk`` (833 ps) and ``scan_clk`` (10 ns) meet in the block's clock mux,
-selected by ``scan_mode``, right behind their pins, and one tree is built
-from the mux. The chip must hold ``scan_mode`` and ``scan_en`` low in
-functional operation. The timing models were written without input drivers,
-since a model would otherwise add the clock port's driver to every arc.
+=======================  =================  =====================================
+Ports                    Block's budget     Chip's share
+=======================  =================  =====================================
+west inputs              the period less    330 ps input delay (the parser's side)
+                         330 ps
+east outputs             the period less    420 ps output delay (the traffic
+                         420 ps             manager across the spine)
+north inputs, shift      half of 10 ns      half of 10 ns, on ``scan_clk``
+``scan_out``, shift      half of 10 ns      half of 10 ns, on ``scan_clk``
+=======================  =================  =====================================
+
+The registers at the west and east ports are held within 5% of the period
+(41.7 ps) of that mean. In mode func ``scan_mode`` and ``scan_en`` are
+constant and untimed.
+
+Clocks
+------
+
+``clk`` and ``scan_clk`` meet in the block's clock mux, selected by
+``scan_mode``, right behind their pins, and one tree is built from the mux
+output. The memories' clock pins hang on the same tree as the registers.
+The insertion delay from each clock pin to the registers, as the timing
+models carry it (``min_clock_tree_path`` and ``max_clock_tree_path`` at an
+input transition of 0, rise and fall), is:
+
+=============  ======  ====================  ====================
+Clock          Corner  Shortest (ps)         Longest (ps)
+=============  ======  ====================  ====================
+``clk``        SS      315.4 and 324.5       431.9 and 458.3
+``clk``        TT      241.8 and 241.8       340.3 and 356.9
+``clk``        FF      201.7 and 198.3       290.8 and 301.6
+``scan_clk``   SS      299.8 and 305.5       417.6 and 442.0
+``scan_clk``   TT      227.2 and 226.3       326.6 and 343.6
+``scan_clk``   FF      187.4 and 183.8       277.3 and 289.5
+=============  ======  ====================  ====================
+
+These figures include the derates of the block's constraints. The func
+models give ``scan_clk`` no arcs, since mode func holds ``scan_mode`` low;
+its figures come from the shift models. The models were written without
+input drivers, because a model would otherwise count the clock port's
+driver into every arc.
+
+Reset
+-----
 
 ``rst_n`` is asserted asynchronously and released through the block's
 two-stage synchronizer, so the chip needs no synchronizer of its own. The
-cycles at which the streams stop and start again around a reset are given in
-the specification (interface, section Reset). With ``scan_mode`` high the
-synchronizer is bypassed, and ``rst_n`` must then stay high while the chains
-shift and capture.
+cycles at which the streams stop and start again around a reset are given
+in the specification (interface, section Reset).
+
+The block bounds ``rst_n`` from its pin to the synchronizer at one period
+without clock latency (``set_max_delay -ignore_clock_latency``) and gives
+the chip half of that period as input delay. A Liberty check arc counts
+from the clock pin through the insertion delay, so the models cannot carry
+this bound, and they give ``rst_n`` a setup check that reads 227 to 354 ps
+more slack than the block has. The chip should time ``rst_n`` with the
+block's own delay from the pin to the synchronizer, setup included: 254 ps
+at SS, 171 ps at TT and 125 ps at FF.
 
 Scan
 ----
 
 There are 16 chains of 1,396 or 1,397 scan flops, from ``scan_in[n]`` to
-``scan_out[n]``. ``scan_en`` high shifts, and it also opens every clock gate.
-The scan flops drive the next stage from an inverting output, so some
-chains invert from end to end; the chain file that the flow writes
+``scan_out[n]``. ``scan_mode`` high selects ``scan_clk`` and bypasses the
+reset synchronizer, and ``rst_n`` must then stay high while the chains
+shift and capture. ``scan_en`` high shifts, and it also opens every clock
+gate. The scan flops drive the next stage from an inverting output, so
+some chains invert from end to end; the chain file that the flow writes
 (``scan_chains.tsv``) gives each chain's length and inversion, and each
 register's place in it. ``scan_out`` is low while ``scan_mode`` is low.
 
 Power
 -----
 
-The block carries its own M8 and M9 mesh (2 um straps on a 6 um pitch a
-rail) and expects 28 bumps of 16 um on a 50 um pitch, 7 columns by 4 rows
-centred on the die, VDD and VSS alternating in both directions, at the
-places listed in ``flow/catalpa/bumps.toml``. The
-static drop inside the block, from the bump footprints to the cells, is
-given in the README with the run that measured it. The block's limit, 3% of
-the supply at 1.25 times the workload's peak power, counts from the bump
-footprints, so the drop in the bumps, the package and the board comes on top
-of it and is the chip's to budget.
+The block carries its own M8 (horizontal) and M9 (vertical) mesh, 2 um
+straps on a 6 um pitch for each rail, and expects 28 bumps of 16 um on a
+50 um pitch, 7 columns by 4 rows centred on the die, VDD and VSS
+alternating in both directions. Bump centres, from the block's lower left
+corner:
 
-The bump map assumes the chip's 50 um bump grid. The block's first bump (a
-VDD bump) sits at (14.16, 8.16) um from its lower left corner, so the chip
-must place the block with that point on a VDD site of its grid. A shift by
-one bump pitch swaps VDD and VSS, so copies of the block stand on a multiple
-of 100 um in each direction, 200 um north to south and 400 um east to west
-for this die. The pads come within 0.16 um of the north and south edges.
+========  ======  ======  ======  ======  ======  ======  ======
+y (um)    x 14.16 64.16   114.16  164.16  214.16  264.16  314.16
+========  ======  ======  ======  ======  ======  ======  ======
+158.16    VSS     VDD     VSS     VDD     VSS     VDD     VSS
+108.16    VDD     VSS     VDD     VSS     VDD     VSS     VDD
+58.16     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+8.16      VDD     VSS     VDD     VSS     VDD     VSS     VDD
+========  ======  ======  ======  ======  ======  ======  ======
 
-The memories' Liberty views have a typical timing view only and carry
-internal power of their own, to which sign-off adds the specification's
-access power. Every figure that rests on them (memory power, IR drop, and
-the memory paths at SS and FF) is an estimate.
+The same list, with the feed points on the M9 straps under each pad, is
+``flow/catalpa/bumps.toml``. The map assumes the chip's 50 um bump grid
+with a VDD site at the block's first bump, (14.16, 8.16) um. A shift by one
+pitch swaps VDD and VSS, so copies of the block stand on a multiple of
+100 um in each direction, 200 um north to south and 400 um east to west for
+this die. The pads come within 0.16 um of the north and south edges.
+
+At the peak workload, every core dual-issuing, a map probe nearly every
+cycle and a memory access in every issue cycle, the block draws 196.2 mW at
+TT (0.7 V, 25 C), 280 mA in each rail, and 350 mA at 1.25 times that power.
+The static drop from the bump footprints to the cells is 1.98% on VDD and
+2.21% on VSS at that power, which scales to 2.48% and 2.76% at 1.25 times
+it, against the specification's 3% (run ``power-1`` in ``runs/``, averaged
+over the steady stream of the workload, 4,224 to 8,476 ns). The drop in the
+bumps, the package and the board comes on top of it and is the chip's to
+budget.
+
+The memories draw 149.9 mW of that power. Their Liberty views carry
+internal power of their own, and sign-off adds the specification's access
+power (2.0 mW for each 256x128 RAM, 1.2 mW for each 256x64, 0.8 mW for each
+64x64 register file and 0.5 mW for each 32x46, at one access a cycle) to it.
+The specification states that the memory models carry no power, but the
+kit's views do, so the power and the drop count both, and the grid was
+sized for the sum. The memories' views are also typical-only, so the power,
+the drop and the memory paths at SS and FF are estimates.

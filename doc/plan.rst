@@ -131,9 +131,9 @@ about 760 ps of logic and wire after a flop's clock-to-output and setup.
 Path                              Budget
 ================================  ==========================================================
 west input to input register      833 - 330 - 25 = 478 ps, so the input register sits at
-                                  the west pins with nothing in front of it
+                                  the west pins with only its port buffer in front of it
 output register to east port      833 - 420 - 25 = 388 ps, so the output register drives
-                                  the east pins directly
+                                  the east pins through their port buffers
 map key read and compare          SRAM clock-to-output 218 ps, 240 ps derated, leaves about
                                   500 ps for four 128-bit compares into a registered hit
                                   vector; the value select is the next stage
@@ -216,3 +216,8 @@ as above, register file M7 on 2.16 um                   2.4%    2.8%
 as above, register file M7 on 1.08 um                   1.9%    2.0%
 as above, RAMs also on 1.08 um                          1.9%    2.0%
 ======================================================  ======  ======
+
+The grid of the last row but one was built. At the heaviest draw that the
+specification names, measured over the steady stream of the workload run,
+the block draws 196.2 mW and the drop is 1.98% on VDD and 2.21% on VSS (run
+``power-1``), also an estimate.

@@ -20,9 +20,11 @@ Bench runs
 =========================  =================================================================
 Run                        Checks
 =========================  =================================================================
-``test=workload``          320 headers at the full rate, every core dual-issuing in endless
-                           loops with lookups, stack and context traffic; prints the latency
-                           and interval figures
+``test=workload``          320 headers at the full rate, each core pairing in every issue
+                           cycle with a load or store each cycle and a first-bucket lookup
+                           every third or fourth cycle; prints the latency and interval
+                           figures and the start and end of the steady stream, over which
+                           sign-off measures power
 ``test=lookup``            ``ktime`` at the first issue cycle, the lookup bound, first and
                            second bucket hits and misses, bursts that fill every lookup
                            queue, keys forwarded from the previous instruction
@@ -223,8 +225,16 @@ Target                     Checks                                        Bad inp
 ``make xcheck``            four-state start: no unknown control output   a unit reset register's input cut
                            after reset, data 0 while idle
 ``make scanshift``         a pattern shifted through every chain         one register skipped in chain 5
+``make check-views``       each timing model against the routed block:   the late clock-to-output arc of
+                           worst setup and hold slack at every port      ``m_axis_tdata[17]`` scaled by 1.02 in the
+                           within 5 ps at SS, TT and FF                  SS model (off by 15.7 ps)
 =========================  ============================================  ==========================================
 
-On the routed block (run ``route-1``) all pass but ``xcheck`` on the layout's
-netlist, where ``scan_out`` of chains 3, 6 and 10 stays unknown after reset,
-since those chains end on flops without a reset.
+``make tree`` reports the insertion delay of the registers and memories
+and the spread of the port registers around their mean at SS and FF. It is
+a report and judges nothing.
+
+On run ``route-1`` all passed but ``xcheck`` on the layout's netlist, where
+``scan_out`` of chains 3, 6 and 10 stayed unknown after reset, since those
+chains ended on flops without a reset; ``scan_out`` has since been gated by
+``scan_mode``. On run ``route-7`` every check passed.

@@ -12,3 +12,6 @@ signoff-1,2026-12-21,371eda6,whole sign-off on route-4,15.8 (func SS),0,2.5 (fun
 route-5,2026-12-21,working tree after 371eda6,detailed route (grid study),-32.2,-289.2,3.3,779 gcell edges over the adjusted capacity after the repairs,192 (M8 and M9 spacing),17897,M7 on 1.08 um over all 24 memories blocks M6; M8 and M9 straps 0.5 um apart break the wide-metal spacing
 route-6,2026-12-21,2c71f54,detailed route and GDS,14.6,0,3.3,398 (504 after the repairs) gcell edges over the adjusted capacity by one track; none over the full capacity,0,17916,28 bumps; M8 and M9 2 um on 6 um; M7 on 1.08 um over the register files; drop 1.9% and 2.0% by the flow's analysis with signoff-1's power
 signoff-2,2026-12-21,53eeaaf,whole sign-off on route-6,20.8 (func SS),0,1.6 (func FF),,0 (drc on 113 of 561 windows),17596,SIGNOFF OPEN: only s_axis_tvalid without a port buffer (pending); drop 1.96% VDD and 2.16% VSS at 180.8 mW (estimate); 27 checks passed
+route-7,2026-12-21,1cceb6c,detailed route and GDS,19.6,0,3.0,593 gcell edges over the adjusted capacity by one track after the repairs; none over the full capacity,0,17817,a kept buffer behind each of 1048 ports that meet logic; scan_in chains linked behind their buffers
+quick-1,2026-12-21,1cceb6c,sign-off slack electrical and clocks on route-7,29.3 (func SS),0,1.7 (func FF),,,,slack 42 of 42 and clocks 10 of 10 passed; port registers within 10.6 ps; electrical failed only on the stale pending row for port buffers
+power-1,2026-12-21,fc2db6c,sign-off power and ir on route-7,,,,,,,heaviest-draw workload over the steady stream (4224 to 8476 ns): 196.2 mW; drop 1.98% VDD and 2.21% VSS (estimate)
