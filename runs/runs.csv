@@ -15,3 +15,6 @@ signoff-2,2026-12-21,53eeaaf,whole sign-off on route-6,20.8 (func SS),0,1.6 (fun
 route-7,2026-12-21,1cceb6c,detailed route and GDS,19.6,0,3.0,593 gcell edges over the adjusted capacity by one track after the repairs; none over the full capacity,0,17817,a kept buffer behind each of 1048 ports that meet logic; scan_in chains linked behind their buffers
 quick-1,2026-12-21,1cceb6c,sign-off slack electrical and clocks on route-7,29.3 (func SS),0,1.7 (func FF),,,,slack 42 of 42 and clocks 10 of 10 passed; port registers within 10.6 ps; electrical failed only on the stale pending row for port buffers
 power-1,2026-12-21,fc2db6c,sign-off power and ir on route-7,,,,,,,heaviest-draw workload over the steady stream (4224 to 8476 ns): 196.2 mW; drop 1.98% VDD and 2.21% VSS (estimate)
+signoff-3,2026-12-21,504d65d,whole sign-off on route-7 with --record,29.3 (func SS),0,1.7 (func FF),,0 (drc on 113 of 561 windows),17496,SIGNOFF PASS: 28 passed; drop 1.98% VDD and 2.21% VSS at 196.2 mW over the steady stream (estimate); port registers within 10.6 ps
+drc-1,2026-12-21,504d65d,sign-off drc with seeds 2 and 3 on route-7,,,,,0 (113 windows each; about 250 of 561 with signoff-3's draw),,no violation in any draw
+ci-1,2026-12-21,504d65d,.ci/run in a fresh clone with an empty HOME,,,,,,,passed in 1224 s while signoff-3 and the drc draws shared the machine; route.def byte-identical to route-7

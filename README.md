@@ -9,56 +9,58 @@ verdict out of the east stream exactly 80 cycles after it entered.
 
 ![placed block](doc/catalpa_placed.png)
 
-The picture shows the placed block of run `route-6`: from west to east the
+The picture shows the placed block of run `route-7`: from west to east the
 ingress, cores 0 and 2 with their memory columns, the map engine's four
 key-over-value columns, cores 1 and 3, and the egress. `doc/catalpa_routed.png`
 shows the routed block.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run `signoff-2` ends
-SIGNOFF OPEN: 27 checks pass, in both modes at SS, TT and FF, and the one
-open item is listed in `signoff/pending` (an input port without a buffer).
-The project's own checks (floorplan and scan rules, layout targets, the
-flow's rules on the routed database, the shift through every chain, the
-four-state check and the equivalence of the routed netlist) pass on the same
-layout.
+This is release 1.0 of the block. The whole sign-off run `signoff-3` ends
+SIGNOFF PASS, with 28 checks passed in both modes at SS, TT and FF and
+nothing pending (`signoff/pending` is empty), and the project's own checks
+(floorplan and scan rules, layout targets, the flow's rules on the routed
+database, the shift through every chain, the four-state check, the
+equivalence of the routed netlist, the tree report and the check of the
+timing models) pass on the same layout. The block counts as signed off once
+`make signoff` from a clean checkout of the release commit passes; that
+run's record goes into `runs/` when it ends. The figures below come from the
+flow of commit `1cceb6c` (run `route-7`) and the sign-off run `signoff-3` on
+it, with the bench and configuration of commit `504d65d`; later commits up
+to the release change only documents and records.
 
 The RTL is frozen at commit `1385f88`. The outline for the frozen netlist
 (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
 328.32 x 166.32 um, 2:1 west to east, which the scanned netlist fills to
-62.1% (cells, taps and macros over the core). Later RTL changes need a
-reason from a report, a review or a failing test.
+62.1% (cells, taps and macros over the core).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | mode func: setup +20.8 ps at SS, hold +1.6 ps at FF; mode shift: setup +3,032 ps, hold +2.6 ps at FF | `signoff-2` |
-| latency west to east | exactly 80 cycles | 80 to 80 | `signoff-2`, bench `test=workload` |
-| header interval | 16 cycles | 16 | `signoff-2`, bench `test=workload` |
+| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | mode func: setup +29.3 ps at SS, hold +1.7 ps at FF; mode shift: setup +2,884 ps, hold +1.7 ps at FF | `signoff-3` |
+| latency west to east | exactly 80 cycles | 80 to 80 | `signoff-3`, bench `test=workload` |
+| header interval | 16 cycles | 16 | `signoff-3`, bench `test=workload` |
 | first-bucket hit | within 10 cycles of leaving the core | 6 cycles by the map's latency assertion; 8 cycles from lookup to dependent issue, bound 12 | bench `test=lookup` |
-| static IR drop | 2.4% per rail at the measured power | 1.96% VDD, 2.16% VSS at 180.8 mW (estimate: memory power) | `signoff-2` |
-| port registers | within 5% of the period (41.7 ps) of the mean arrival | 24.2 ps; 12.7 ps by the project's tree report | `signoff-2`, `make tree` on `route-6` |
-| SLVT share | at most 35% of cells | 18.4% of routed cells | `make targets` on `route-6` |
-| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.2% routed | `make targets` on `route-6` |
-| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um | `route-6` |
-| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | `signoff-2` |
-| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows) | `signoff-2` |
-| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | `signoff-2`, `make equiv` |
-| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | `make scanshift` on `route-6` |
-| size | about 80,000 placed cells | 93,759 synthesized cells, 111,924 placed, and 24 macros | `signoff-2` |
-| coverage | 90% of lines and branches | 99.8% and 99.2% | `signoff-2` |
-| mutants | caught, with survivors explained | 90% over all modules and in control | `signoff-2` |
+| static IR drop | 3% per rail at 1.25 times the peak-workload power, 2.4% at the measured power | 1.98% VDD, 2.21% VSS at 196.2 mW over the steady stream of the heaviest-draw workload (2.48% and 2.76% scaled to 1.25 times); estimate, resting on the memories' power | `signoff-3`, `power-1` |
+| port registers | within 5% of the period (41.7 ps) of the mean arrival | 10.6 ps at SS | `signoff-3` |
+| port buffers | a buffer at each port that switches | 1,048 kept buffers, 0 ports without | `signoff-3` |
+| SLVT share | at most 35% of cells | 18.5% of routed cells | `make targets` on `route-7` |
+| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | `make targets` on `route-7` |
+| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | `signoff-3` |
+| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | `signoff-3` |
+| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows; about 250 with two more draws) | `signoff-3`, `drc-1` |
+| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | `signoff-3`, `make equiv` |
+| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | `make scanshift` on `route-7` |
+| size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | `signoff-3`, `make targets` |
+| coverage | 90% of lines and branches | 100% and 99.5% | `signoff-3` |
+| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | `signoff-3` |
 
-The layout figures come from the flow of commit `2c71f54` (run `route-6`,
-the project's checks on it, and the sign-off run `signoff-2` at `53eeaaf`,
-which changed only `signoff/pending`); the flow of `a74cd90` rebuilds the
-same routed DEF. The memories' Liberty has a typical view
-only and their power is the specification's figure on top of Liberty's, so
-the memory paths, the power and the IR drop are estimates. Four cores give
-about 94,000 synthesized cells against the planned 80,000, because each
-core needs about 21,500 rather than 15,000 (two full ALUs, a multiply-divide
-and a four-port register file); four cores are kept because the locked
-header interval of 16 cycles needs them.
+The memories' Liberty has a typical view only, and their power is the
+specification's figure on top of Liberty's, so the memory paths, the power
+and the IR drop are estimates. Four cores give about 94,000 synthesized
+cells against the planned 80,000, because each core needs about 21,500
+rather than 15,000 (two full ALUs, a multiply-divide and a four-port
+register file); four cores are kept because the locked header interval of
+16 cycles needs them.
 
 ## Documents
 
@@ -66,8 +68,8 @@ header interval of 16 cycles needs them.
 - `doc/plan.rst`: the block plan with floorplan, power grid, clocking and
   budgets.
 - `doc/units.rst`: the interfaces between the units.
-- `doc/integration.rst`: the hand-off views, pins, clocks, scan and power
-  for chip integration.
+- `doc/integration.rst`: the hand-off views, pins, clocks, reset, scan and
+  power for chip integration.
 - `doc/design_review.rst`: the review table.
 - `doc/verification.rst`: the bench, mutants, the project's own checks and
   known gaps.
@@ -87,43 +89,44 @@ check of the placed and routed databases against the flow's rules
 macros, unconnected supplies, unrouted nets, router violations), the
 floorplan and scan check, the layout targets, a shift through every scan
 chain, the equivalence proof of the routed netlist against the RTL, and the
-sign-off command's early check on the placed DEF.
+sign-off command's early check on the placed DEF. `.ci/run` took 1,224 s
+(20 minutes) from a fresh clone of commit `504d65d` with an empty HOME and
+an empty build folder, while other runs shared the machine (run `ci-1`).
 
 `make signoff` builds from the committed files to the GDS and the hand-off
 views, runs the whole sign-off (`signoff run signoff/catalpa.toml`) and
-then the project's own checks on the routed block, and fails if any of them
-fails. The sign-off run took 141 minutes at four jobs (`signoff-2`).
+then the project's own checks on the routed block, and fails unless the
+sign-off run ends SIGNOFF PASS and every check passes. The sign-off run
+took 60 minutes at four jobs (`signoff-3`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
-`views` (timing models at SS, TT and FF, abstract, netlist, constraints,
-parasitics and GDS under `build/flow/results/views`), `check`,
-`check-stage`, `targets`, `equiv`, `xcheck`, `scanshift`, `tree`, `image`.
-Every result goes under `build/`, which may be a link to a cache folder. A
-stage is redone when the content of its inputs changes; at a fixed thread
-count the flow gives the same DEF from a fresh checkout.
+`views` (timing models of both modes at SS, TT and FF, abstract, netlists
+for timing and LVS, constraints, parasitics of each corner and GDS under
+`build/flow/results/views`), `check-views`, `check`, `check-stage`,
+`targets`, `equiv`, `xcheck`, `scanshift`, `tree`, `image`. Every result goes
+under `build/`, which may be a link to a cache folder. A stage is redone
+when the content of its inputs changes; at a fixed thread count the flow
+gives the same DEF from a fresh checkout.
 
 The project needs the sign-off command `signoff` (configured in `signoff/`),
 the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3, with the
-ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
+`tools/README.rst`, OpenROAD with its timer `sta`, Verilator, KLayout and
+Python 3, with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure.
+Nothing is pending against the limits. What is left unchecked or rests on
+estimates:
 
-- `s_axis_tvalid` meets logic behind its pin with no buffer (sign-off's
-  port buffer item, listed in `signoff/pending`). The flow buffers `rst_n`
-  and `scan_clk` this way but not this input; adding it to that list needs
-  a new build and sign-off run.
-- The DRC deck of the sign-off command ran on 113 of the die's 561 windows,
-  as it draws them; the rest of the die has not been checked by it.
+- The DRC deck of the sign-off command ran on 113 of the die's 561 windows
+  in the sign-off run and on about 250 with two more draws (`drc-1`); the
+  rest of the die has not been checked by it.
 - The memories' Liberty views carry internal power, and sign-off adds the
-  specification's access power to it, so the memories draw 149 mW of the
-  block's 181 mW. The grid was sized for that, which is more than the
-  specification's figures alone give.
+  specification's access power to it, so the memories draw 149.9 mW of the
+  block's 196.2 mW. The specification says that the memory models carry no
+  power; the grid was sized for the sum.
+- The timing models cannot carry the bound on `rst_n`, which ignores clock
+  latency, so `make check-views` shows its setup without judging it, and
+  the integration notes give its own delay.
 - The surviving mutants and the known gaps of the bench are listed in
   `doc/verification.rst`.
-- The whole `.ci/run` was not rerun from a fresh clone after the last
-  changes; its flow steps (routing, the checks of the placed and routed
-  databases, the floorplan and target checks, the scan shift, the
-  equivalence proof and the early sign-off) were, and passed.
