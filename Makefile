@@ -182,7 +182,8 @@ check-views: $(VIEWS)/stamp
 	python3 scripts/check_views.py $(VIEWS) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE) --threads 4 \
 	  --asynchronous $(VIEW_ASYNCHRONOUS) --work $(REPORTS)/check_views
 
-# the whole sign-off from the committed files, then the project's own checks on the routed block
+# the whole sign-off from the committed files under the release bars (nothing may be pending),
+# then the project's own checks on the routed block
 SIGNOFF_JOBS := 4
 SIGNOFF_OUT := build/signoff/full
 ROUTED_NETLIST := build/verify/layout/route.v
@@ -192,7 +193,7 @@ signoff:
 	$(MAKE) gds views
 	@failed=""; \
 	  mkdir -p $(dir $(SIGNOFF_OUT)); \
-	  signoff run signoff/catalpa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	  signoff run signoff/catalpa.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	  $(MAKE) check-stage STAGE=route || failed="$$failed check-stage"; \
 	  $(MAKE) check || failed="$$failed check"; \
