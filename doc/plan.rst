@@ -47,20 +47,23 @@ wrong ports, and its RAM model ORs a write into the old word, so the project
 simulates all four macros with its own models. The macros' Liberty has only a
 typical view, so figures that rest on it are estimates.
 
-=================  ======  ===================  ===========  ======  ==============  ========
+=================  ======  ===================  ============  ======  ==============  ========
 Use                Per     Macro                Words x bits  Ports   Size (um)       mW
-=================  ======  ===================  ===========  ======  ==============  ========
-program            core    fakeram_256x128      256 x 128    1RW     16.72 x 84.0    2.0
-stack              core    fakeregfile_64x64    64 x 64      1R1W    8.36 x 28.0     0.8
-header contexts    core    fakeregfile_64x64    64 x 64      1R1W    8.36 x 28.0     0.8
-pending lookups    core    fakeregfile_32x46    32 x 46      1R1W    6.08 x 16.8     0.5
-map keys           way     fakeram_256x128      256 x 128    1RW     16.72 x 84.0    2.0
-map values         way     fakeram_256x64       256 x 64     1RW     16.72 x 42.0    1.2
-=================  ======  ===================  ===========  ======  ==============  ========
+=================  ======  ===================  ============  ======  ==============  ========
+program            core    fakeram_256x128      256 x 128     1RW     16.72 x 84.0    2.0
+stack              core    fakeregfile_64x64    64 x 64       1R1W    8.36 x 28.0     0.8
+header contexts    core    fakeregfile_64x64    64 x 64       1R1W    8.36 x 28.0     0.8
+pending lookups    core    fakeregfile_32x46    32 x 46       1R1W    6.08 x 16.8     0.5
+map keys           way     fakeram_256x128      256 x 128     1RW     16.72 x 84.0    2.0
+map values         way     fakeram_256x64       256 x 64      1RW     16.72 x 42.0    1.2
+=================  ======  ===================  ============  ======  ==============  ========
 
 The power column is the specification's figure per macro at one access a
-cycle, since the models carry none. With four cores the macros take
-16,326 um2 and 29.2 mW.
+cycle, which the specification gives because it takes the models to carry
+no power. The kit's Liberty views do carry internal power, and sign-off
+adds the specification's figure to it (see the power section of the
+integration notes). With four cores the macros take 16,326 um2 and 29.2 mW
+by the specification's figures alone.
 
 Header flow
 -----------

@@ -1,5 +1,5 @@
 power-1: power and drop at the heaviest draw, over the steady stream
-===================================================================
+====================================================================
 
 Sign-off's power check took the activity of the whole workload run, the
 configuration phase included, because the configuration set no window, and
@@ -62,17 +62,17 @@ route-7, with the new workload and window::
     drop/VSS: 2.2119 % (at most 2.4), 15.5 mV at g_core[1].u_core.lookup.pending_memory.g_32x46.u_macro (256.84, 132.96)
     figures: power_mw=196.2
 
-===============================  ==================  ==================
+===============================  ===================  ===================
 Figure                           signoff-2 (route-6,  power-1 (route-7,
-                                 whole run)           steady stream)
-===============================  ==================  ==================
-power                            180.8 mW            196.2 mW
-memories                         149 mW              149.9 mW
-cells (internal, switching,      31.8 mW             46.3 mW
+                                 whole run)            steady stream)
+===============================  ===================  ===================
+power                            180.8 mW             196.2 mW
+memories                         149 mW               149.9 mW
+cells (internal, switching,      31.8 mW              46.3 mW
 leakage, without memories)
-drop, VDD                        1.96%               1.98%
-drop, VSS                        2.16%               2.21%
-===============================  ==================  ==================
+drop, VDD                        1.96%                1.98%
+drop, VSS                        2.16%                2.21%
+===============================  ===================  ===================
 
 The memories' power hardly moves: the specification's access power is
 added at one access a cycle whatever the rate, and their Liberty power rose

@@ -1,5 +1,5 @@
 route-2: global route margins, macro joints and hold on routed wires
-===================================================================
+====================================================================
 
 The settings of route.tcl were found on the trees of cts-2, judging each
 change at global route. With the stock quarter of every layer kept in
