@@ -122,6 +122,46 @@ its figures come from the shift models. The models were written without
 input drivers, because a model would otherwise count the clock port's
 driver into every arc.
 
+Timing at sign-off
+------------------
+
+Release 1.0 was signed off by run ``signoff-5`` (``make signoff`` from a
+clean checkout of the release commit, under the sign-off command's release
+bars, recorded in ``runs/``; ``signoff-4``, the same without the release
+bars, gave the same figures). Its reports, in
+``build/signoff/full/timing/MODE/CORNER/``, hold the worst paths of each
+group (``setup.rpt``, ``hold.rpt``) and the port budgets as the timer held
+them (``effective.sdc``). Worst slack by mode, corner and path group, with
+5% derates on cells and nets, 10% on the memories, and the uncertainties of
+the constraints:
+
+=====  ======  ==========  ========  =========================================================
+Mode   Corner  Check       Slack     Worst path
+=====  ======  ==========  ========  =========================================================
+func   SS      setup, clk  +29.3 ps  ``g_core[0].u_core.muldiv.sum[20]`` to ``sum[51]``
+func   SS      outputs     +139.4    ``u_egress.stream_data[504]`` to ``m_axis_tdata[504]``
+func   SS      ``rst_n``   +162.6    ``rst_n`` to ``reset_root`` (bound of one period)
+func   SS      hold        +20.6     ``g_core[2].u_core.fetch.lane0_body[47]`` to
+                                     ``u_ingress.write_way[0]`` (scan input)
+func   TT      setup, clk  +157.4    ``scan_in[2]`` to ``u_map_engine.u_probe.u_valid.valid[941]``
+func   TT      hold        +13.2     ``g_core[1].u_core.issue.execute_muldiv[5]`` to
+                                     ``g_core[1].u_core.memory.held[40]``
+func   FF      setup, clk  +206.3    ``g_core[0]`` context memory to ``drain.drain_word[2]``
+func   FF      hold        +1.7      ``u_ingress.write_key[4]`` to
+                                     ``u_map_engine.u_write.held_key[4]``
+func   FF      outputs,    +54.8     ``u_egress.stream_data[101]`` to ``m_axis_tdata[101]``
+               hold
+shift  SS      setup       +2,883.6  ``scan_en`` to ``u_egress.g_lane[1].u_lane.g_word[3].word[23]``
+shift  SS      outputs     +4,461.4  ``g_core[1].u_core.muldiv.digits[63]`` to ``scan_out[13]``
+shift  FF      hold        +1.7      ``u_ingress.write_key[4]`` to
+                                     ``u_map_engine.u_write.held_key[4]``
+=====  ======  ==========  ========  =========================================================
+
+The port registers lie within 10.6 ps of their mean arrival at SS (limit
+41.7 ps), 7.5 ps at TT and 8.2 ps at FF, so the port budgets above hold as
+stated from that mean. Paths through the memories rest on their
+typical-only views and are estimates.
+
 Reset
 -----
 
@@ -160,14 +200,14 @@ straps on a 6 um pitch for each rail, and expects 28 bumps of 16 um on a
 alternating in both directions. Bump centres, from the block's lower left
 corner:
 
-========  ======  ======  ======  ======  ======  ======  ======
-y (um)    x 14.16 64.16   114.16  164.16  214.16  264.16  314.16
-========  ======  ======  ======  ======  ======  ======  ======
-158.16    VSS     VDD     VSS     VDD     VSS     VDD     VSS
-108.16    VDD     VSS     VDD     VSS     VDD     VSS     VDD
-58.16     VSS     VDD     VSS     VDD     VSS     VDD     VSS
-8.16      VDD     VSS     VDD     VSS     VDD     VSS     VDD
-========  ======  ======  ======  ======  ======  ======  ======
+==========  ======  ======  ======  ======  ======  ======  ======
+y / x (um)  14.16   64.16   114.16  164.16  214.16  264.16  314.16
+==========  ======  ======  ======  ======  ======  ======  ======
+158.16      VSS     VDD     VSS     VDD     VSS     VDD     VSS
+108.16      VDD     VSS     VDD     VSS     VDD     VSS     VDD
+58.16       VSS     VDD     VSS     VDD     VSS     VDD     VSS
+8.16        VDD     VSS     VDD     VSS     VDD     VSS     VDD
+==========  ======  ======  ======  ======  ======  ======  ======
 
 The same list, with the feed points on the M9 straps under each pad, is
 ``flow/catalpa/bumps.toml``. The map assumes the chip's 50 um bump grid
@@ -181,8 +221,9 @@ cycle and a memory access in every issue cycle, the block draws 196.2 mW at
 TT (0.7 V, 25 C), 280 mA in each rail, and 350 mA at 1.25 times that power.
 The static drop from the bump footprints to the cells is 1.98% on VDD and
 2.21% on VSS at that power, which scales to 2.48% and 2.76% at 1.25 times
-it, against the specification's 3% (run ``power-1`` in ``runs/``, averaged
-over the steady stream of the workload, 4,224 to 8,476 ns). The drop in the
+it, against the specification's 3% (runs ``power-1`` and ``signoff-5`` in
+``runs/``, averaged over the steady stream of the workload, 4,224 to
+8,476 ns). The drop in the
 bumps, the package and the board comes on top of it and is the chip's to
 budget.
 

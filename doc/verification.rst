@@ -162,8 +162,10 @@ lines covered                          956 of 956 (100%)   not run
 branches covered                       383 of 385 (99.5%)  not run
 =====================================  ==================  ==================
 
-The two branches missed are the scan mode arms of ``clock_mux`` and
-``reset_sync``. The pairing test catches the two mutants of seed 2 that
+The whole sign-off runs ``signoff-3``, ``signoff-4`` and ``signoff-5`` (the
+release run) drew the same seed-1 mutants with the same bench and gave the
+same figures and the same five survivors. The two branches missed are the
+scan mode arms of ``clock_mux`` and ``reset_sync``. The pairing test catches the two mutants of seed 2 that
 survived before it, and every other mutant keeps its verdict. Neither draw
 places a mutant in the generation compare or in the flush of the lookup
 queue. No test written from the specification reaches the survivors, for
@@ -237,4 +239,6 @@ a report and judges nothing.
 On run ``route-1`` all passed but ``xcheck`` on the layout's netlist, where
 ``scan_out`` of chains 3, 6 and 10 stayed unknown after reset, since those
 chains ended on flops without a reset; ``scan_out`` has since been gated by
-``scan_mode``. On run ``route-7`` every check passed.
+``scan_mode``. On run ``route-7`` every check passed, and again in the
+clean-checkout runs ``signoff-4`` and ``signoff-5``, where ``make signoff``
+runs them all after the sign-off command.

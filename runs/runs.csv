@@ -18,3 +18,6 @@ power-1,2026-12-21,fc2db6c,sign-off power and ir on route-7,,,,,,,heaviest-draw 
 signoff-3,2026-12-21,504d65d,whole sign-off on route-7 with --record,29.3 (func SS),0,1.7 (func FF),,0 (drc on 113 of 561 windows),17496,SIGNOFF PASS: 28 passed; drop 1.98% VDD and 2.21% VSS at 196.2 mW over the steady stream (estimate); port registers within 10.6 ps
 drc-1,2026-12-21,504d65d,sign-off drc with seeds 2 and 3 on route-7,,,,,0 (113 windows each; about 250 of 561 with signoff-3's draw),,no violation in any draw
 ci-1,2026-12-21,504d65d,.ci/run in a fresh clone with an empty HOME,,,,,,,passed in 1224 s while signoff-3 and the drc draws shared the machine; route.def byte-identical to route-7
+signoff-4,2026-12-22,62ec6dd,make signoff from a clean checkout (whole sign-off and own checks),29.3 (func SS),0,1.7 (func FF),,0 (drc on 113 of 561 windows),17496,SIGNOFF PASS: 29 passed; every own check passed; 5353 s; figures equal to signoff-3; release bars not applied
+signoff-5,2026-12-22,14929be,make signoff from a clean checkout under the release bars (release 1.0),29.3 (func SS),0,1.7 (func FF),,0 (drc on 113 of 561 windows),17496,SIGNOFF PASS under --release: 29 passed; every own check passed; 5733 s; routed DEF byte-identical to signoff-4
+ci-2,2026-12-22,14929be,.ci/run in a fresh clone of the release commit with an empty HOME,,,,,,,passed in 1333 s with the machine otherwise idle; route.def byte-identical to signoff-4 and signoff-5

@@ -16,18 +16,24 @@ shows the routed block.
 
 ## Status
 
-This is release 1.0 of the block. The whole sign-off run `signoff-3` ends
-SIGNOFF PASS, with 28 checks passed in both modes at SS, TT and FF and
-nothing pending (`signoff/pending` is empty), and the project's own checks
-(floorplan and scan rules, layout targets, the flow's rules on the routed
-database, the shift through every chain, the four-state check, the
-equivalence of the routed netlist, the tree report and the check of the
-timing models) pass on the same layout. The block counts as signed off once
-`make signoff` from a clean checkout of the release commit passes; that
-run's record goes into `runs/` when it ends. The figures below come from the
-flow of commit `1cceb6c` (run `route-7`) and the sign-off run `signoff-3` on
-it, with the bench and configuration of commit `504d65d`; later commits up
-to the release change only documents and records.
+This is release 1.0 of the block, tagged `v1.0` on commit `14929be`, and
+the block is signed off. `make signoff`, run once from a clean checkout of
+that commit with an empty build folder (run `signoff-5`), ends
+
+    SIGNOFF PASS catalpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff: every step passed
+
+The sign-off command ran under its release bars, in both modes at SS, TT
+and FF, with nothing pending (`signoff/pending` is empty), and the
+project's own checks (the flow's rules on the routed database, floorplan
+and scan rules, layout targets, the shift through every chain, the
+four-state check, the equivalence of the routed netlist, the tree report
+and the check of the timing models) passed on the same layout. The figures
+below come from that run. The flow is that of run `route-7`; the routed DEF
+of `signoff-5` is byte-identical to that of `signoff-4` (the same run from
+commit `62ec6dd`, without the release bars), and every sign-off figure of
+the two equals those of `signoff-3`. Commits after `14929be` change only
+documents and records.
 
 The RTL is frozen at commit `1385f88`. The outline for the frozen netlist
 (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
@@ -36,23 +42,23 @@ The RTL is frozen at commit `1385f88`. The outline for the frozen netlist
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | mode func: setup +29.3 ps at SS, hold +1.7 ps at FF; mode shift: setup +2,884 ps, hold +1.7 ps at FF | `signoff-3` |
-| latency west to east | exactly 80 cycles | 80 to 80 | `signoff-3`, bench `test=workload` |
-| header interval | 16 cycles | 16 | `signoff-3`, bench `test=workload` |
+| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | mode func: setup +29.3 ps at SS, hold +1.7 ps at FF; mode shift: setup +2,884 ps, hold +1.7 ps at FF | `signoff-5` |
+| latency west to east | exactly 80 cycles | 80 to 80 | `signoff-5`, bench `test=workload` |
+| header interval | 16 cycles | 16 | `signoff-5`, bench `test=workload` |
 | first-bucket hit | within 10 cycles of leaving the core | 6 cycles by the map's latency assertion; 8 cycles from lookup to dependent issue, bound 12 | bench `test=lookup` |
-| static IR drop | 3% per rail at 1.25 times the peak-workload power, 2.4% at the measured power | 1.98% VDD, 2.21% VSS at 196.2 mW over the steady stream of the heaviest-draw workload (2.48% and 2.76% scaled to 1.25 times); estimate, resting on the memories' power | `signoff-3`, `power-1` |
-| port registers | within 5% of the period (41.7 ps) of the mean arrival | 10.6 ps at SS | `signoff-3` |
-| port buffers | a buffer at each port that switches | 1,048 kept buffers, 0 ports without | `signoff-3` |
-| SLVT share | at most 35% of cells | 18.5% of routed cells | `make targets` on `route-7` |
-| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | `make targets` on `route-7` |
-| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | `signoff-3` |
-| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | `signoff-3` |
-| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows; about 250 with two more draws) | `signoff-3`, `drc-1` |
-| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | `signoff-3`, `make equiv` |
-| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | `make scanshift` on `route-7` |
-| size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | `signoff-3`, `make targets` |
-| coverage | 90% of lines and branches | 100% and 99.5% | `signoff-3` |
-| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | `signoff-3` |
+| static IR drop | 3% per rail at 1.25 times the peak-workload power, 2.4% at the measured power | 1.98% VDD, 2.21% VSS at 196.2 mW over the steady stream of the heaviest-draw workload (2.48% and 2.76% scaled to 1.25 times); estimate, resting on the memories' power | `signoff-5`, `power-1` |
+| port registers | within 5% of the period (41.7 ps) of the mean arrival | 10.6 ps at SS | `signoff-5` |
+| port buffers | a buffer at each port that switches | 1,048 kept buffers, 0 ports without | `signoff-5` |
+| SLVT share | at most 35% of cells | 18.5% of routed cells | `make targets` in `signoff-5` |
+| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | `make targets` in `signoff-5` |
+| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | `signoff-5` |
+| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | `signoff-5` |
+| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows in the run; about 393 with twelve more draws) | `signoff-5`, `drc-2` |
+| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | `signoff-5` with `make equiv` |
+| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | `make scanshift` in `signoff-5` |
+| size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | `signoff-5` with `make targets` |
+| coverage | 90% of lines and branches | 100% and 99.5% | `signoff-5` |
+| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | `signoff-5` |
 
 The memories' Liberty has a typical view only, and their power is the
 specification's figure on top of Liberty's, so the memory paths, the power
@@ -89,15 +95,20 @@ check of the placed and routed databases against the flow's rules
 macros, unconnected supplies, unrouted nets, router violations), the
 floorplan and scan check, the layout targets, a shift through every scan
 chain, the equivalence proof of the routed netlist against the RTL, and the
-sign-off command's early check on the placed DEF. `.ci/run` took 1,224 s
-(20 minutes) from a fresh clone of commit `504d65d` with an empty HOME and
-an empty build folder, while other runs shared the machine (run `ci-1`).
+sign-off command's early check on the placed DEF. `.ci/run` took 1,333 s
+(22 minutes) from a fresh clone of the release commit `14929be` with an
+empty HOME and an empty build folder (run `ci-2`), within the aim of 30
+minutes; its routed DEF was byte-identical to that of the release run.
 
 `make signoff` builds from the committed files to the GDS and the hand-off
-views, runs the whole sign-off (`signoff run signoff/catalpa.toml`) and
-then the project's own checks on the routed block, and fails unless the
-sign-off run ends SIGNOFF PASS and every check passes. The sign-off run
-took 60 minutes at four jobs (`signoff-3`).
+views, runs the whole sign-off under the release bars (`signoff run
+signoff/catalpa.toml --release`, which fails on any pending item) and then
+the project's own checks on the routed block, and fails unless the sign-off
+run ends SIGNOFF PASS and every check passes. From a clean checkout it took
+89 minutes alone on the machine (`signoff-4`): the flow to the GDS about 3
+minutes, the views 1, the sign-off run at four jobs 61 and the own checks
+25; the release run `signoff-5` took 96 minutes while other runs shared
+the machine.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
 `views` (timing models of both modes at SS, TT and FF, abstract, netlists
@@ -119,8 +130,11 @@ Nothing is pending against the limits. What is left unchecked or rests on
 estimates:
 
 - The DRC deck of the sign-off command ran on 113 of the die's 561 windows
-  in the sign-off run and on about 250 with two more draws (`drc-1`); the
-  rest of the die has not been checked by it.
+  in the release run, and on about 393 with twelve more draws, all clean
+  (`drc-2`). The draws favour windows with cells: of the 168 windows never
+  drawn, 142 lie wholly or mostly over the memories, where only the wires
+  above them are drawn, and 26 mostly outside them. The deck has not
+  checked those 168 windows.
 - The memories' Liberty views carry internal power, and sign-off adds the
   specification's access power to it, so the memories draw 149.9 mW of the
   block's 196.2 mW. The specification says that the memory models carry no
