@@ -1,5 +1,5 @@
 # equivalence by eqcheck, simulations by poppy
-VERIFY := build/verify
+VERIFY ?= build/verify
 VERIFY_THREADS := 4
 NETLIST ?= $(RESULTS)/catalpa.v
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
