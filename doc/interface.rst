@@ -13,6 +13,10 @@ This document gives everything that can be seen at the ports. Cycle numbers
 count rising edges of ``clk``. A header's cycle 0 is the cycle in which its
 first beat is on the input port, and every slot cycle below counts from it.
 
+It specifies releases 1.0 and 1.1. Release 1.1 adds the 64-bit immediate
+load (section "64-bit immediate load") and changes nothing else. A statement
+holds for both releases unless it names one.
+
 Ports
 -----
 
@@ -166,8 +170,9 @@ issue in it alone, and
   in that cycle.
 
 The next word can then issue in the next cycle. Where the two do not pair,
-the second issues alone in a later cycle. A program sees pairing only through
-``ktime`` and its budget.
+the second issues alone in a later cycle. In release 1.1 a word that holds a
+64-bit immediate load issues as one instruction, alone in its cycle. A
+program sees pairing only through ``ktime`` and its budget.
 
 Lookups
 ~~~~~~~
@@ -394,9 +399,78 @@ stack. Memory is little-endian, and an access may start at any byte; one that
 runs past the end of the context or stack wraps to its start. The stack's
 contents at program start are undefined.
 
-Every other opcode is illegal, among them the 64-bit immediate load (0x18),
-atomic operations and every instruction of classes LD (0x00) and 0x01. An
-illegal instruction ends the program as an overrun does.
+Every other opcode is illegal, among them atomic operations and every
+instruction of classes LD (0x00) and 0x01, with one exception in release
+1.1, the 64-bit immediate load (0x18) below. In release 1.0, 0x18 is illegal
+in every form. An illegal instruction ends the program as an overrun does.
+
+64-bit immediate load
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 executes the 64-bit immediate load of the standard instruction
+set (BPF Instruction Set Architecture, RFC 9669, the section on 64-bit
+immediate instructions), which the standard toolchain emits for every
+constant wider than 32 bits. It fills one program word: the instruction at
+the even index holds opcode 0x18 and the lower half of the value, and its
+partner at the odd index of the same word holds the upper half.
+
+=========  ===================  ======================
+Field      Load (even index)    Partner (odd index)
+=========  ===================  ======================
+opcode     0x18                 0x00
+dst        0 to 10              0
+src        0                    0
+offset     not checked          0
+imm        value bits 31:0      value bits 63:32
+=========  ===================  ======================
+
+The load writes ``R[dst] = {partner imm, own imm}``, and neither half is
+sign-extended. A load into R10 writes R10, as any other write of R10 does in
+release 1.0.
+
+The word issues as one instruction in lane 0, alone in its cycle, and takes
+one issue cycle. The partner never issues, and the next word can issue in
+the next cycle. Result timing and the scoreboard are those of a 64-bit
+``mov`` with an immediate (0xb7). The load waits while a lookup, multiply or
+divide is still to write its destination, and an instruction that reads the
+destination issues as it would after that ``mov``.
+
+In release 1.1 these forms of 0x18 stay illegal, and each ends the program
+as an overrun does, with the default verdict and every store that issued
+before it:
+
+* 0x18 at an odd instruction index,
+* 0x18 with ``src`` other than 0 (the standard's map and address forms),
+* a partner whose opcode, ``dst``, ``src`` or ``offset`` is not 0,
+* ``dst`` above 10.
+
+Instruction indices here are absolute slots of the program memory, not
+offsets from the entry. A jump to the load's index executes the load. A jump
+to the partner's index executes the partner as an instruction of opcode 0,
+which is illegal.
+
+Program loader
+~~~~~~~~~~~~~~
+
+The toolchain places a 64-bit immediate load at any index, and an entry can
+be odd, so its output does not run unmodified on release 1.1: a load that
+lands at an odd index ends the program as an illegal instruction. The loader
+must pass over every program before it writes it:
+
+* Every 0x18 instruction must land at an even absolute index. Where one would
+  land at an odd index, the loader places the no-op ``jlt r10, 0, +0``
+  (0x0000000000000aa5) in front of it, which moves the rest of the program
+  by one index.
+* Every jump offset is re-linked to the moved indices. A jump to a load can
+  land on the load or on its no-op.
+
+The no-op writes no register and is never taken, because no value is below
+0 unsigned. It is always the second instruction of its word and follows the
+pairing rule. It costs no issue cycle where it pairs with the first
+instruction of its word, and one issue cycle where it does not. It does not
+pair after a jump, ``call``, ``exit`` or an instruction that writes R10, nor
+where a jump lands on it. Like any reader of R10, it waits while a result
+for R10 is outstanding.
 
 Order and hazards
 ~~~~~~~~~~~~~~~~~
@@ -437,6 +511,8 @@ program write while other cores run            running programs are not disturbe
 header closer than the spacing rule            dropped and counted; the turn stays
 header exactly at the spacing rule             accepted, leaves at cycle 80
 lookup or divide in flight at budget end       discarded; the next packet starts clean
+64-bit immediate load into a register that a   the load waits, and the register keeps the
+lookup is to write (release 1.1)               loaded value
 reset in mid-traffic                           headers in flight are lost
 header in the first cycle after reset          accepted
 beat 1 without beat 0 after reset              discarded and counted

@@ -1,0 +1,14 @@
+deliberate test bug: the partner's opcode, registers and offset are not checked
+
+--- a/build/eco/source/rtl/core_fetch.sv
++++ b/build/eco/source/rtl/core_fetch.sv
+@@ -106,8 +106,7 @@
+ 
+   // a 64-bit immediate load at an even index, whose partner has no opcode,
+   // registers or offset, takes the whole word
+-  assign whole_word = !fetched_odd && read_data[7:0] == 8'h18 && read_data[15:12] == 4'd0
+-      && read_data[95:64] == 32'd0;
++  assign whole_word = !fetched_odd && read_data[7:0] == 8'h18 && read_data[15:12] == 4'd0;
+ 
+   // issue lanes, oldest instruction in lane 0
+   always_ff @(posedge clock) begin
