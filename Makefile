@@ -1,13 +1,32 @@
 include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# release 1.0 is built from the frozen sources; release 1.1 is the ECO on its routed database
+RELEASE ?= 1.0
+BASE_RESULTS := build/flow/results
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+ifeq ($(RELEASE),1.1)
+BUILD := $(ECO)/flow
+VERIFY := $(ECO)/verify
+CHECKS := $(ECO)/checks
+else
 BUILD := build/flow
+VERIFY := build/verify
+CHECKS := build/checks
+endif
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FROZEN_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(RELEASE),1.1)
+RTL := $(addprefix $(ECO_SOURCE)/,$(FROZEN_RTL))
+else
+RTL := $(FROZEN_RTL)
+endif
 SDC := constraints/catalpa_func.sdc
 SETUP := flow/catalpa/setup.tcl flow/lib/stage.tcl $(SDC) constraints/catalpa_layout.sdc
 FLOORPLAN := flow/catalpa/floorplan.tcl flow/catalpa/macros.tcl flow/catalpa/pins.tcl flow/catalpa/pdn.tcl flow/catalpa/bumps.tcl \
@@ -50,13 +69,30 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 endef
 
-$(STAMPS)/synth: FORCE
+$(STAMPS)/synth: $(if $(filter 1.1,$(RELEASE)),$(ECO_SOURCE)/stamp) FORCE
 	$(call stamp,$(RTL) $(SDC) tools/synth.tcl)
 
 $(RESULTS)/catalpa.v: $(STAMPS)/synth
 	@mkdir -p $(RESULTS)
 	$(call run,synth,$(SYNTH_RUN) $@ $(REPORTS)/synth $(SDC) $(RTL))
 
+ifeq ($(RELEASE),1.1)
+# the ECO stage on release 1.0's routed database, which the frozen flow builds first; the
+# grid, the bump map and the scan chains are those of release 1.0
+ECO_STAGE := flow/catalpa/eco.tcl flow/catalpa/scan_chains.tcl
+
+$(BASE_RESULTS)/route.odb: FORCE
+	$(MAKE) RELEASE=1.0 route
+
+$(STAMPS)/route: $(STAMPS)/synth $(BASE_RESULTS)/route.odb FORCE
+	$(call stamp,$(STAMPS)/synth $(SETUP) $(ECO_STAGE) $(BASE_RESULTS)/route.def)
+
+$(RESULTS)/route.odb: $(STAMPS)/route $(RESULTS)/catalpa.v
+	@mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/bumps.toml $(RESULTS)/bumps.toml
+	$(call run,eco,ECO_START=$(BASE_RESULTS)/route.odb $(PNR_RUN) flow/catalpa/eco.tcl)
+
+else
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	$(call stamp,$(STAMPS)/synth $(SETUP) $(FLOORPLAN))
 
@@ -81,6 +117,8 @@ $(STAMPS)/route: $(STAMPS)/clock FORCE
 $(RESULTS)/route.odb: $(STAMPS)/route $(RESULTS)/clock.odb
 	$(call run,route,$(PNR_RUN) flow/catalpa/route.tcl)
 
+endif
+
 $(STAMPS)/gds: $(STAMPS)/route FORCE
 	$(call stamp,$(STAMPS)/route $(GDS))
 
@@ -101,15 +139,17 @@ image: $(RESULTS)/place.odb $(RESULTS)/route.odb
 	python3 scripts/png_palette.py $(REPORTS)/route.png doc/catalpa_routed.png
 
 # skew and insertion delay of the tree at both corners
-tree: $(RESULTS)/clock.odb
+TREE_STAGE := $(if $(filter 1.1,$(RELEASE)),route,clock)
+tree: $(RESULTS)/$(TREE_STAGE).odb
 	for corner in ss ff; do \
-	  TREE_DEF=$(RESULTS)/clock.def TREE_CORNER=$$corner openroad -no_init -exit scripts/clock_tree.tcl \
+	  TREE_DEF=$(RESULTS)/$(TREE_STAGE).def TREE_CORNER=$$corner openroad -no_init -exit scripts/clock_tree.tcl \
 	    | sed -n '/^clock tree of/,$$p' > $(REPORTS)/tree_$$corner.txt; \
 	done
 	cat $(REPORTS)/tree_ss.txt $(REPORTS)/tree_ff.txt
 
-check: $(RESULTS)/place.odb
-	CHECK_DEF=$(RESULTS)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
+CHECK_STAGE := $(if $(filter 1.1,$(RELEASE)),route,place)
+check: $(RESULTS)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(RESULTS)/$(CHECK_STAGE).def openroad -no_init -exit scripts/check_floorplan.tcl
 	@cmp -s flow/catalpa/bumps.toml $(RESULTS)/bumps.toml || \
 	  { echo "FAIL bumps: flow/catalpa/bumps.toml is not the floorplan's, make bumps renews it"; exit 1; }
 
@@ -131,15 +171,15 @@ TARGETS := utilization slvt_share slvt_share_netlist outline_aspect
 FREEZE_UTILIZATION := 0.615 0.625
 
 .PHONY: targets
-targets: $(RESULTS)/floorplan.odb
+targets: $(BASE_RESULTS)/floorplan.odb
 	@test -n "$(TARGETS_DEF)" -a -f "$(TARGETS_DEF)" || { echo "FAIL targets: no layout DEF under $(RESULTS)"; exit 1; }
 	@echo "targets: $(TARGETS_DEF) and $(NETLIST)"
 	@mkdir -p $(LOGS)
 	@CHECK_DEF=$(TARGETS_DEF) CHECK_NETLIST=$(NETLIST) CHECK_ONLY="$(TARGETS)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/targets.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(LOGS)/targets.log; \
-	  echo "targets: utilization at freeze, $(RESULTS)/floorplan.def"; \
-	  CHECK_DEF=$(RESULTS)/floorplan.def CHECK_ONLY=utilization CHECK_UTILIZATION="$(FREEZE_UTILIZATION)" \
+	  echo "targets: utilization at freeze, $(BASE_RESULTS)/floorplan.def"; \
+	  CHECK_DEF=$(BASE_RESULTS)/floorplan.def CHECK_ONLY=utilization CHECK_UTILIZATION="$(FREEZE_UTILIZATION)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/targets_freeze.log 2>&1; \
 	  freeze=$$?; grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(LOGS)/targets_freeze.log; \
 	  [ $$status -eq 0 ] && [ $$freeze -eq 0 ]
@@ -186,7 +226,7 @@ check-views: $(VIEWS)/stamp
 # then the project's own checks on the routed block
 SIGNOFF_JOBS := 4
 SIGNOFF_OUT := build/signoff/full
-ROUTED_NETLIST := build/verify/layout/route.v
+ROUTED_NETLIST := $(VERIFY)/layout/route.v
 
 .PHONY: signoff views
 signoff:
@@ -210,10 +250,10 @@ signoff:
 STAGE ?= place
 STAGE_CLOCKS = $(if $(filter place floorplan,$(STAGE)),ideal,propagated)
 check-stage: $(RESULTS)/$(STAGE).odb
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS)
 	STAGE_DEF=$(RESULTS)/$(STAGE).def STAGE_CLOCKS=$(STAGE_CLOCKS) STAGE_ROUTED=$(if $(filter route,$(STAGE)),1,0) \
-	  openroad -no_init -exit scripts/check_stage.tcl > build/checks/$(STAGE).log 2>&1
-	python3 scripts/check_stage.py build/checks/$(STAGE).log $(if $(filter route,$(STAGE)),$(REPORTS)/route_drc.rpt)
+	  openroad -no_init -exit scripts/check_stage.tcl > $(CHECKS)/$(STAGE).log 2>&1
+	python3 scripts/check_stage.py $(CHECKS)/$(STAGE).log $(if $(filter route,$(STAGE)),$(REPORTS)/route_drc.rpt)
 
 # continuous integration: function, the flow as far as it goes, and the checks on its database
 SIGNOFF_CORES := 6
@@ -225,19 +265,37 @@ ci:
 	$(MAKE) check
 	$(MAKE) targets
 	$(MAKE) scanshift
-	$(MAKE) equiv NETLIST=build/verify/layout/route.v
+	$(MAKE) equiv NETLIST=$(ROUTED_NETLIST)
 	signoff run signoff/catalpa.toml --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
 # the netlist that a layout stage holds, for the checks below
-LAYOUT_NETLIST := build/verify/layout/$(if $(TARGETS_DEF),$(basename $(notdir $(TARGETS_DEF))),none).v
+LAYOUT_NETLIST := $(VERIFY)/layout/$(if $(TARGETS_DEF),$(basename $(notdir $(TARGETS_DEF))),none).v
 
-build/verify/layout/%.v: $(RESULTS)/%.def
+$(VERIFY)/layout/%.v: $(RESULTS)/%.def
 	@mkdir -p $(@D)
 	@NETLIST_DEF=$< NETLIST_OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 || \
 	  { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
 
-build/verify/layout/none.v:
+$(VERIFY)/layout/none.v:
 	@echo "FAIL: no layout DEF under $(RESULTS)"
 	@exit 1
+
+# release 1.1: the 64-bit immediate load, an ECO on release 1.0's routed database
+# The frozen sources stay as they are. The patches in eco/ are applied to a copy of them.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/stamp
+
+$(ECO_SOURCE)/stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases/* model/*.py)
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)/tests
+	@cp -r rtl tb model $(ECO_SOURCE)/
+	@cp -r tests/cases $(ECO_SOURCE)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-source: $$patch"; \
+	  patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@touch $@
 
 include tools/verify.mk
