@@ -222,19 +222,48 @@ check-views: $(VIEWS)/stamp
 	python3 scripts/check_views.py $(VIEWS) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE) --threads 4 \
 	  --asynchronous $(VIEW_ASYNCHRONOUS) --work $(REPORTS)/check_views
 
-# the whole sign-off from the committed files under the release bars (nothing may be pending),
-# then the project's own checks on the routed block
+# the whole sign-off of both releases from the committed files under the release bars (nothing
+# may be pending), run side by side, and the project's own checks on each routed block; release
+# 1.0's routed DEF must stay byte for byte that of its sign-off
 SIGNOFF_JOBS := 4
 SIGNOFF_OUT := build/signoff/full
 ROUTED_NETLIST := $(VERIFY)/layout/route.v
+RELEASE_DEF_MD5 := 93a62ac236751af7c7587611cc1260b7
+RELEASES := 1.0 1.1
+config_1.0 := signoff/catalpa.toml
+config_1.1 := signoff/catalpa_eco.toml
 
-.PHONY: signoff views
+.PHONY: signoff views own-checks
 signoff:
-	$(MAKE) gds views
+	$(MAKE) RELEASE=1.0 gds views
+	$(MAKE) RELEASE=1.1 gds views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=""; \
-	  mkdir -p $(dir $(SIGNOFF_OUT)); \
-	  signoff run signoff/catalpa.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	  tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	  md5=$$(md5sum < $(BASE_RESULTS)/route.def | cut -d' ' -f1); \
+	  if [ "$$md5" = "$(RELEASE_DEF_MD5)" ]; then echo "PASS release 1.0 routed DEF: MD5 $$md5"; \
+	  else echo "FAIL release 1.0 routed DEF: MD5 $$md5, signed off as $(RELEASE_DEF_MD5)"; failed="$$failed release-def"; fi; \
+	  pids=""; \
+	  for release in $(RELEASES); do \
+	    case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; esac; \
+	    echo "signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release"; \
+	    signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release > $(SIGNOFF_OUT)-$$release.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for release in $(RELEASES); do \
+	    $(MAKE) RELEASE=$$release own-checks || failed="$$failed own-checks-$$release"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid; done; \
+	  for release in $(RELEASES); do \
+	    echo "release $$release: sign-off"; cat $(SIGNOFF_OUT)-$$release.log; \
+	    tail -1 $(SIGNOFF_OUT)-$$release.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$release"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: every step passed"
+
+# the project's own checks on the routed block of RELEASE
+own-checks:
+	@failed=""; \
+	  echo "own checks of release $(RELEASE)"; \
 	  $(MAKE) check-stage STAGE=route || failed="$$failed check-stage"; \
 	  $(MAKE) check || failed="$$failed check"; \
 	  $(MAKE) targets || failed="$$failed targets"; \
@@ -243,8 +272,8 @@ signoff:
 	  $(MAKE) equiv NETLIST=$(ROUTED_NETLIST) || failed="$$failed equiv"; \
 	  $(MAKE) tree || failed="$$failed tree"; \
 	  $(MAKE) check-views || failed="$$failed check-views"; \
-	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	  echo "make signoff: every step passed"
+	  if [ -n "$$failed" ]; then echo "own checks of release $(RELEASE): failed:$$failed"; exit 1; fi; \
+	  echo "own checks of release $(RELEASE): every check passed"
 
 # the flow's rules on a stage's database, apart from what signoff/pending lists
 STAGE ?= place
@@ -267,6 +296,8 @@ ci:
 	$(MAKE) scanshift
 	$(MAKE) equiv NETLIST=$(ROUTED_NETLIST)
 	signoff run signoff/catalpa.toml --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
+	$(MAKE) RELEASE=1.1 route
+	$(MAKE) RELEASE=1.1 equiv NETLIST=$(ECO)/verify/layout/route.v
 
 # the netlist that a layout stage holds, for the checks below
 LAYOUT_NETLIST := $(VERIFY)/layout/$(if $(TARGETS_DEF),$(basename $(notdir $(TARGETS_DEF))),none).v
