@@ -26,30 +26,28 @@ Rates over the window
 window: the early bound issues two instructions every cycle, the late bound
 one a cycle with generous latencies, and the model has no pairing, fetch or
 lookup queues of its own, so it bounds the design's rates rather than
-giving them. The design's own rates in the third column were read from a
-simulation of the RTL with a monitor on the issue stage, the map engine and
-the memories; that monitor is not part of the project.
+giving them. The RTL's own rates over the window were not measured by a
+committed run: an earlier draft of this record gave them from a monitor
+that is not part of the project, and they have been taken out.
 
-==========================================  ==============  ==============  ==============
-Per cycle, over the window                  model, early    model, late     RTL
-==========================================  ==============  ==============  ==============
-pairs issued, per core-cycle                0.777 -> 0.824  0 -> 0          0.292 -> 0.824
-instructions issued, per core-cycle         1.648 -> 1.648  0.529 -> 0.556  0.808 -> 1.648
-loads and stores, per core-cycle            0.404 -> 0.824  0.171 -> 0.280  0.233 -> 0.824
-map probes (each reads all 8 map macros)    0.965 -> 0.979  0.234 -> 0.280  0.420 -> 0.979
-program memory reads, per macro             0.855 -> 0.824  0.264 -> 0.280  0.871 -> 0.871
-pending table writes, per macro             0.202 -> 0.245  0.047 -> 0.070  0.093 -> 0.245
-header interval, cycles                     16 -> 16                        16 -> 16
-==========================================  ==============  ==============  ==============
+==========================================  ==============  ==============
+Per cycle, over the window                  model, early    model, late
+==========================================  ==============  ==============
+pairs issued, per core-cycle                0.777 -> 0.824  0 -> 0
+instructions issued, per core-cycle         1.648 -> 1.648  0.529 -> 0.556
+loads and stores, per core-cycle            0.404 -> 0.824  0.171 -> 0.280
+map probes (each reads all 8 map macros)    0.965 -> 0.979  0.234 -> 0.280
+program memory reads, per macro             0.855 -> 0.824  0.264 -> 0.280
+pending table writes, per macro             0.202 -> 0.245  0.047 -> 0.070
+header interval, cycles                     16 -> 16
+==========================================  ==============  ==============
 
 A core issues in 53 of its 64 slot cycles, so 0.828 pairs a core-cycle is
-the ceiling; the new workload reaches 0.824. The map engine takes one probe
-a cycle, and the workload reaches 0.979: a lookup every three cycles in
-every core reached 0.994 probes, but pairing then fell to 0.792, since a
-returning result takes the write port of the second lane's ALU. A core has
-one memory port for its stack and context, so those two memories cannot
-both be accessed in one cycle of one core; the workload accesses one of
-them in every issue cycle. The new stream has no multiply.
+the ceiling; the new workload's early bound reaches 0.824. The map engine
+takes one probe a cycle, and the early bound reaches 0.979 probes a cycle. A
+core has one memory port for its stack and context, so those two memories
+cannot both be accessed in one cycle of one core; the workload accesses one
+of them in every issue cycle. The new stream has no multiply.
 
 Power and drop
 --------------
