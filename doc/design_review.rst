@@ -180,3 +180,65 @@ Cases of colliding requests
        and a result of another generation neither writes its register nor
        clears its busy bit, and only frees its tag.
      - ``test=overrun`` (stale lookups)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds the 64-bit immediate load (section "64-bit immediate
+load" of the Catalpa interface specification) as a functional ECO on the
+routed database of release 1.0. Its plan was worked through with concrete
+programs and with the cones of the registers that the change touches. The
+bench run for these rows is ``test=instructions +then=immediate``, which
+plays the case ``immediate`` after the instruction case in one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - An instruction at an odd index stays illegal, and the toolchain may
+       place the load anywhere: ``r6 = r1`` at index 0 and the load at
+       indices 1 and 2 put the load in the odd half of word 0, where it is
+       illegal and the packet takes the default verdict as in 1.0. An odd
+       entry point flips the parity of every load.
+     - high
+     - The specification requires the program loader to place every load at
+       an even absolute index, padding with the no-op ``jlt r10, 0, +0`` and
+       re-linking the jumps; toolchain output runs only after that pass.
+     - ``test=instructions +then=immediate``: the load at an odd index
+       (default verdict), the same program padded by the loader's rule
+       (runs), a load reached from an odd entry point
+   * - 20
+     - Copying the fan-in cones of the changed registers into the layout
+       duplicates both ALUs of every core: the upper half enters lane 0's
+       operand register, whose cone runs through the forwarding compares,
+       both ALU results and the register read mux, so a copy adds some
+       12,000 to 20,000 cells at 65% routed utilization.
+     - high
+     - The layout change is a netlist edit at cut points (register D pins
+       and nets found from register names), about 100 cells a core; repair
+       inserts buffers and touches only new cells, so no old cell is resized
+       or moved.
+     - ``flow/catalpa/eco.tcl`` and its record ``eco-1`` (cells added,
+       moved and resized, nets rerouted), the goals in
+       ``signoff/catalpa_eco.toml``, ``make RELEASE=1.1 equiv``
+   * - 21
+     - Dropping the partner in the issue stage changes ``consumed``, a
+       clock-gate enable and the program memory address, which are not
+       register cones: the partner would stay in lane 1, move to lane 0 in
+       the next cycle and end the program as illegal, and fetch would be one
+       word off.
+     - medium
+     - Fetch loads lane 1 as not valid for a word whose even half is a
+       well-formed load, while lane 1's body still takes the odd half;
+       ``consumed``, lane 1's clock-gate enable and the memory address keep
+       the logic of 1.0.
+     - ``test=instructions +then=immediate``: the load followed at once by
+       a pair that reads its destination, the load in word 255, loads in
+       every core at the full header rate leaving at 80 cycles; the planted
+       fault ``lane1_gate_follows_valid``

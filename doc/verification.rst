@@ -204,6 +204,72 @@ second are not timed, nor is the rule on arriving lookup results. Counter
 wrap at 2^32 is not run, the per-core 64-cycle spacing rule cannot be broken
 alone with four cores, and scan mode is not exercised by the bench.
 
+Release 1.1: the 64-bit immediate load
+--------------------------------------
+
+Release 1.1 is built from patches in ``eco/`` that ``make eco-source``
+applies to a copy of the frozen RTL, model, bench and cases under
+``build/eco/source``: the RTL of fetch and issue, the model's
+instruction set, a new case ``immediate`` with its generator, and the
+bench. The frozen files are not edited. ``python3 -m unittest discover -s
+model`` in the patched copy ran 29 tests, all passing, and the patched
+generator writes the case files of 1.0 unchanged.
+
+The case ``immediate`` holds, on every core: each failing case of review
+rows 19 to 21; the load followed at once by words that read its
+destination in both lanes; the load in word 255 and the wrap to word 0;
+a backward jump onto a load and a jump onto a partner (opcode 0,
+illegal); the load at an odd index (illegal) and the same program padded
+by the loader's rule (runs); a load reached from an odd entry point;
+each malformed form (source not 0, a partner field not zero, destination
+above 10); loads that wait for a lookup or a multiply into their
+destination; the load in the last issue cycle of the budget; the cost of
+the loader's no-op paired and alone; and loads in every core's program at
+the full header rate, leaving at exactly 80 cycles.
+
+The sign-off command runs at most twelve bench runs, which 1.0 uses, and a
+run outside them is neither run by the bench check nor counted at a
+release. The patched bench therefore takes ``+then=NAME``: after the case
+of ``+test`` it resets the block and plays a second case, under the same
+watchdog and with its own expected figures. The run
+``+test=instructions +then=immediate`` replaces ``+test=instructions`` in
+the ECO's design file, so the immediate case runs in every sign-off of
+1.1, and the twelve runs of 1.0 run unchanged beside it.
+
+Nine faults of the patched logic, planted in a copy one at a time as
+``[[fault]]`` entries of ``signoff/catalpa_eco.toml`` (``eco/faults/``),
+each must make the bench fail:
+
+===============================  ==============================================================
+Fault                            What it breaks
+===============================  ==============================================================
+``destination_eleven``           a load into R11 is accepted
+``lane1_gate_follows_valid``     lane 1's clock gate stays closed for the load's word
+``no_wait_on_destination``       the load does not wait for its destination register
+``odd_half_taken``               the odd half of a word whose even half is a load is taken as one
+``partner_issued``               the partner is not dropped and issues as opcode 0
+``partner_offset_unchecked``     a partner with a non-zero offset is accepted
+``partner_unchecked``            a partner with non-zero fields is accepted
+``source_unchecked``             a load with a source other than 0 is accepted
+``upper_half_sign``              the upper half is taken from the sign of the lower
+===============================  ==============================================================
+
+The run ``immediate`` failed on the RTL of 1.0 and caught each of the nine
+faults when the case was written; the sign-off runs of 1.1 repeat the
+faults (``eco-1``). An earlier faults run was void: the planted copies
+lacked the map case, the one build file over 1 MB, so the clean bench
+failed too; each entry now names it under ``needs``.
+
+Weaknesses of the immediate case that are known and not yet tested: the
+load's own offset field is not checked (a load with a non-zero offset is
+not in the case); no jump lands on the loader's no-op; no load sits at
+slot 511 as the last instruction of the memory; reset and a program write
+around a load are not run; and the no-op's cost is checked only as an
+upper bound. The sign-off command's mutants are drawn from the whole
+patched RTL; whether a draw falls in the patched logic has not been read
+from its report, so the planted faults above stand in for mutants of that
+logic.
+
 Checks of the netlists and the layout
 -------------------------------------
 

@@ -16,9 +16,13 @@ shows the routed block.
 
 ## Status
 
-This is release 1.0 of the block, tagged `v1.0` on commit `14929be`, and
-the block is signed off. `make signoff`, run once from a clean checkout of
-that commit with an empty build folder (run `signoff-5`), ends
+| Release | Commit | Sign-off run | What changed |
+|---|---|---|---|
+| 1.0 | `14929be` | `signoff-5`: SIGNOFF PASS under the release bars, every own check passed | first release |
+| 1.1 | not released | none yet: see below | the 64-bit immediate load (opcode 0x18) as a functional ECO on the routed database of 1.0 |
+
+Release 1.0 is signed off. `make signoff`, run once from a clean checkout of
+commit `14929be` with an empty build folder (run `signoff-5`), ended
 
     SIGNOFF PASS catalpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     make signoff: every step passed
@@ -32,8 +36,18 @@ and the check of the timing models) passed on the same layout. The figures
 below come from that run. The flow is that of run `route-7`; the routed DEF
 of `signoff-5` is byte-identical to that of `signoff-4` (the same run from
 commit `62ec6dd`, without the release bars), and every sign-off figure of
-the two equals those of `signoff-3`. Commits after `14929be` change only
-documents and records.
+the two equals those of `signoff-3`. The repository holds no tag; releases
+are named by commit in the table above.
+
+Release 1.1 is open. Its sources are patches in `eco/` to a copy of the
+frozen RTL, model, bench and cases; its layout is the stage
+`flow/catalpa/eco.tcl` on the routed database of 1.0, built by
+`make RELEASE=1.1 gds views`; its sign-off configuration is
+`signoff/catalpa_eco.toml` (see `runs/eco-1.rst`). The frozen sources and
+flow of 1.0 are unchanged, and `make` still rebuilds the routed DEF of 1.0
+byte for byte (MD5 93a62ac236751af7c7587611cc1260b7, checked by
+`make signoff`). What has been run on 1.1 and what has not is listed under
+"Open items".
 
 The RTL is frozen at commit `1385f88`. The outline for the frozen netlist
 (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
