@@ -235,3 +235,17 @@ The specification states that the memory models carry no power, but the
 kit's views do, so the power and the drop count both, and the grid was
 sized for the sum. The memories' views are also typical-only, so the power,
 the drop and the memory paths at SS and FF are estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the 64-bit immediate load inside the cores as a
+functional ECO on the routed database of release 1.0. Nothing at the
+block's boundary is meant to change: the ECO's sign-off configuration holds
+the ports, pins, pin order, outline, clock tree, placement of every old
+cell and the M8, M9 and V8 power layers equal to release 1.0 (its
+``[frozen]`` table), so the abstract, the bump map and the grid are those
+of 1.0. ``make RELEASE=1.1 views`` writes the same set of files as above
+into ``build/eco/flow/results/views``; the timing models and parasitics of
+1.1 differ from those of 1.0 only by the new cells inside the cores. The
+release table in the README says which release is signed off.
