@@ -60,25 +60,56 @@ Sign-off of release 1.1
 -----------------------
 
 ``signoff run signoff/catalpa_eco.toml --release -j 8 --out
-build/signoff/eco-1`` was started on this build. The groups that had ended
-when this record was written all passed::
+build/signoff/eco-1`` on this build (about 58 minutes) ended::
 
-    PASS  lock         2 of 2 items passed
-    PASS  size         2 of 2 items passed
-    PASS  structure    6 of 6 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  placement    4 of 4 items passed
-    PASS  design       14 of 14 items passed
-    PASS  crossings    6 of 6 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  frozen       9 of 9 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  lvs          7 of 7 items passed
+    SIGNOFF FAIL catalpa-eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 
-Timing, power, IR drop, DRC, mutants and faults had not ended, so there is
-no verdict for release 1.1 from this run, no worst path of each group after
-the ECO from the sign-off timer, and no power or IR drop at the workload
-window. These stay open, as does the clean-checkout ``make signoff`` of both
-releases.
+Every check of the design passed, frozen (the figures above, equal to
+``eco-frozen-1``), goals and the nine planted faults included. The one
+failure is the record check: ``runs/signoff.csv`` has no row for
+``catalpa-eco`` yet, and a row is written only by a run with ``--record``.
+That run (``eco-2``) was started on the same build.
+
+Worst paths of each group, release 1.0 (``signoff-5``) against the ECO
+(``eco-1``), from the sign-off timer on extracted parasitics:
+
+=====================  ==========  ==========  =================================================
+Group                  signoff-5   eco-1       worst path in eco-1
+=====================  ==========  ==========  =================================================
+setup, func at SS      +29.3 ps    +28.9 ps    core 3 ``lane0_body[50]`` to ``execute_b[1]``
+setup, func at FF      +206.3 ps   +205.9 ps   core 0 context memory to ``drain_word[2]``
+output setup, func SS  +139.4 ps   +139.8 ps   ``stream_data[504]`` to ``m_axis_tdata[504]``
+hold, func at SS       +20.6 ps    +21.4 ps    core 2 ``lane0_body[47]`` to a scan input
+hold, func at FF       +1.7 ps     +1.5 ps     core 3 ``high_words[449]`` to a scan input
+setup, shift at SS     +2,883.6    +2,881.7    ``scan_en`` to an egress scan enable
+hold, shift at FF      +1.7 ps     +1.5 ps     as hold, func at FF
+=====================  ==========  ==========  =================================================
+
+The worst setup path of the ECO starts at a register of lane 0's decode
+fields that the ECO taps (through a new buffer) and ends in lane 0's second
+operand, a path of 1.0 whose slack fell by the buffer's load; the new
+paths into ``execute_b[32..63]`` are not the worst. The worst hold path at
+FF moved from one scan input to another, both paths of 1.0.
+
+Power and IR drop at the same workload window (4224.14 to 8475.77 ns of
+``test=workload``):
+
+======================  ==========  ==========
+Figure                  signoff-5   eco-1
+======================  ==========  ==========
+power, func at TT       196.2 mW    196.5 mW
+drop VDD (limit 2.4%)   1.98%       1.98%
+drop VSS (limit 2.4%)   2.21%       2.21%
+======================  ==========  ==========
+
+The bench's latency stays 80 to 80 cycles and the header interval 16
+(``test=workload`` in ``eco-1``). The own checks of release 1.1 were run on
+this build with ``make RELEASE=1.1 own-checks`` and all passed: the flow's
+rules on the routed database, floorplan and scan rules, targets (SLVT 18.6%
+of 112,164 routed cells, utilization 65.1% routed), the shift through all
+16 chains, the four-state check on the patched RTL and the routed netlist,
+the equivalence of the routed netlist with the patched RTL, the tree report
+and the check of the timing models (6,381 passed, 3 shown and not judged).
+
+Open: the ``--record`` run ``eco-2`` and, after it, the clean-checkout
+``make signoff`` of both releases, which is the release record of 1.1.

@@ -21,4 +21,4 @@ ci-1,2026-12-21,504d65d,.ci/run in a fresh clone with an empty HOME,,,,,,,passed
 signoff-4,2026-12-22,62ec6dd,make signoff from a clean checkout (whole sign-off and own checks),29.3 (func SS),0,1.7 (func FF),,0 (drc on 113 of 561 windows),17496,SIGNOFF PASS: 29 passed; every own check passed; 5353 s; figures equal to signoff-3; release bars not applied
 signoff-5,2026-12-22,14929be,make signoff from a clean checkout under the release bars (release 1.0),29.3 (func SS),0,1.7 (func FF),,0 (drc on 113 of 561 windows),17496,SIGNOFF PASS under --release: 29 passed; every own check passed; 5733 s; routed DEF byte-identical to signoff-4
 ci-2,2026-12-22,14929be,.ci/run in a fresh clone of the release commit with an empty HOME,,,,,,,passed in 1333 s with the machine otherwise idle; route.def byte-identical to signoff-4 and signoff-5
-eco-1,2026-12-22,5206c41 and records,ECO stage and partial sign-off of release 1.1,21.8 (flow report),0,2.9 (flow report),,,,ECO stage 384 cells edited + 117 repair buffers; frozen PASS 501 added 0 removed 0 resized 0 moved 1477 rerouted (eco-frozen-1); sign-off groups ended so far all passed; no verdict
+eco-1,2026-12-22,working tree after 5206c41,whole sign-off of release 1.1 (ECO) under --release,28.9 (func SS),0,1.5 (func FF),,0 (drc on 113 of 561 windows),17542,SIGNOFF FAIL only on record (no catalpa-eco row yet): 30 passed; frozen 501 added 0 removed 0 resized 0 moved 1477 rerouted; 9 faults caught; drop 1.98% VDD and 2.21% VSS at 196.5 mW
