@@ -47,7 +47,18 @@ frozen RTL, model, bench and cases; its layout is the stage
 flow of 1.0 are unchanged, and `make` still rebuilds the routed DEF of 1.0
 byte for byte (MD5 93a62ac236751af7c7587611cc1260b7, checked by
 `make signoff`). What has been run on 1.1 and what has not is listed under
-"Open items".
+"Open items". The whole sign-off of the ECO under the release bars (run
+`eco-1`, on the build of commit `5206c41`) passed every check but the
+record, which had no row for `catalpa-eco` yet:
+
+    SIGNOFF FAIL catalpa-eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+In that run the ECO adds 501 cells and reroutes 1,477 nets, and removes,
+resizes or moves none; func setup at SS is +28.9 ps (1.0: +29.3 ps), hold
+at FF +1.5 ps (1.0: +1.7 ps), latency 80 cycles, power 196.5 mW and the
+drop 1.98% VDD and 2.21% VSS at the window of 1.0 (`runs/eco-1.rst`). The
+project's own checks passed on the ECO layout (`make RELEASE=1.1
+own-checks`, same build).
 
 The RTL is frozen at commit `1385f88`. The outline for the frozen netlist
 (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
@@ -113,13 +124,20 @@ sign-off command's early check on the placed DEF. `.ci/run` took 1,333 s
 (22 minutes) from a fresh clone of the release commit `14929be` with an
 empty HOME and an empty build folder (run `ci-2`), within the aim of 30
 minutes; its routed DEF was byte-identical to that of the release run.
+`make ci` now also routes the ECO of release 1.1 and proves its routed
+netlist equivalent to the patched RTL; `.ci/run` has not been timed with
+these two steps (the ECO stage took 26 s and its equivalence about a minute
+on an idle machine in `eco-1`'s build).
 
-`make signoff` builds from the committed files to the GDS and the hand-off
-views, runs the whole sign-off under the release bars (`signoff run
-signoff/catalpa.toml --release`, which fails on any pending item) and then
-the project's own checks on the routed block, and fails unless the sign-off
-run ends SIGNOFF PASS and every check passes. From a clean checkout it took
-89 minutes alone on the machine (`signoff-4`): the flow to the GDS about 3
+`make signoff` builds both releases from the committed files to the GDS
+and the hand-off views, checks that the routed DEF of 1.0 keeps its MD5,
+runs the whole sign-off of each under the release bars side by side
+(`signoff/catalpa.toml` and `signoff/catalpa_eco.toml` with `--release`,
+which fails on any pending item) and the project's own checks on each
+routed block (`make RELEASE=... own-checks`), and fails unless both
+sign-off runs end SIGNOFF PASS and every check passes. In this form it has
+not yet been run from a clean checkout. The form for 1.0 alone took 89
+minutes alone on the machine (`signoff-4`): the flow to the GDS about 3
 minutes, the views 1, the sign-off run at four jobs 61 and the own checks
 25; the release run `signoff-5` took 96 minutes while other runs shared
 the machine.
@@ -140,8 +158,24 @@ Python 3, with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items
 
-Nothing is pending against the limits. What is left unchecked or rests on
-estimates:
+Release 1.1 is not signed off:
+
+- No run has yet written the record row of `catalpa-eco` in
+  `runs/signoff.csv` (a run with `--record`, which the release bars do not
+  allow in the same run), so `eco-1` failed its record check.
+- The clean-checkout `make signoff` of both releases, which is to be the
+  release record of 1.1, has not been run, and `.ci/run` has not been timed
+  with the ECO steps.
+- The bench's immediate case does not check the load's own offset field, a
+  jump onto the loader's no-op, a load at slot 511, reset or a program
+  write around a load, and checks the no-op's cost only as an upper bound
+  (`doc/verification.rst`).
+- The sign-off command's bench takes twelve runs at most, all used by 1.0,
+  so the immediate case plays after the instruction case in one run
+  (`+test=instructions +then=immediate`).
+
+Nothing is pending against the limits for release 1.0. What is left
+unchecked or rests on estimates:
 
 - The DRC deck of the sign-off command ran on 113 of the die's 561 windows
   in the release run, and on about 393 with twelve more draws, all clean
