@@ -113,3 +113,15 @@ and the check of the timing models (6,381 passed, 3 shown and not judged).
 
 Open: the ``--record`` run ``eco-2`` and, after it, the clean-checkout
 ``make signoff`` of both releases, which is the release record of 1.1.
+
+The ``--record`` run
+--------------------
+
+``signoff run signoff/catalpa_eco.toml --record -j 12 --out
+build/signoff/eco-2`` on the same build, without the release bars, which
+do not allow ``--record``, ended::
+
+    SIGNOFF PASS catalpa-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and wrote the 18 figures of ``catalpa-eco`` into ``runs/signoff.csv``. A run
+under the release bars now compares with that row; none has been run since.

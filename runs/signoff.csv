@@ -17,3 +17,21 @@ catalpa,setup_slack_ns,0.029304
 catalpa,synth_cells,93759
 catalpa,timed_endpoints,118384
 catalpa,wire_length_um,1.34829e+06
+catalpa-eco,bench_header_interval_cycles,16
+catalpa-eco,bench_latency_max_cycles,80
+catalpa-eco,bench_latency_min_cycles,80
+catalpa-eco,bench_workload_end_ns,8475.77
+catalpa-eco,bench_workload_start_ns,4224.14
+catalpa-eco,cell_area_um2,17542.3
+catalpa-eco,core_area_um2,52488
+catalpa-eco,die_area_um2,54606.2
+catalpa-eco,excepted_endpoints,14
+catalpa-eco,exceptions,9
+catalpa-eco,hold_slack_ns,0.001546
+catalpa-eco,max_delays_ns,10.833
+catalpa-eco,period_ns,0.833
+catalpa-eco,power_mw,196.487
+catalpa-eco,setup_slack_ns,0.028917
+catalpa-eco,synth_cells,94388
+catalpa-eco,timed_endpoints,118384
+catalpa-eco,wire_length_um,1.36349e+06

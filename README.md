@@ -160,9 +160,9 @@ Python 3, with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 Release 1.1 is not signed off:
 
-- No run has yet written the record row of `catalpa-eco` in
-  `runs/signoff.csv` (a run with `--record`, which the release bars do not
-  allow in the same run), so `eco-1` failed its record check.
+- The record row of `catalpa-eco` in `runs/signoff.csv` was written by run
+  `eco-2` (`--record`, SIGNOFF PASS without the release bars); no run under
+  the release bars has compared with it yet.
 - The clean-checkout `make signoff` of both releases, which is to be the
   release record of 1.1, has not been run, and `.ci/run` has not been timed
   with the ECO steps.
