@@ -46,7 +46,7 @@
      if mnemonic == "lookup":
          return encode(0xE5, int(re.fullmatch(REGISTER, operands[0]).group(1)),
                        int(re.fullmatch(REGISTER, operands[1]).group(1)))
-@@ -203,7 +213,9 @@
+@@ -203,17 +213,24 @@
      wraps.  The latencies below are assumptions about the design, chosen to
      be generous; the first context store is placed a few cycles after the
      earliest cycle the specification allows.  The early bound issues two instructions every
@@ -57,7 +57,32 @@
  
      With pairing set, the late bound issues the second instruction of a
      program word in the cycle of the first wherever the pairing rule of the
-@@ -414,6 +426,9 @@
+     specification holds and the second is ready then by the rules above.
++
++    With exact set as well, the early bound takes the late bound's cycles.
++    It is meant for a short program whose every issue cycle the pairing rule
++    fixes, so that ktime can be checked for equality.
+     """
+ 
+     def __init__(self, lookup_latency=12, load_latency=3, multiply_latency=10,
+                  divide_latency=36, branch_penalty=3, access_cycles=3, split_access_cycles=6,
+-                 first_context_store=23, pairing=False):
++                 first_context_store=23, pairing=False, exact=False):
+         self.pairing = pairing
++        self.exact = exact
+         self.lookup_latency = lookup_latency
+         self.load_latency = load_latency
+         self.multiply_latency = multiply_latency
+@@ -295,6 +312,8 @@
+             self.memory_free = late + access
+         if context_store:
+             late = max(late, self.timing.first_context_store)
++        if self.timing.exact:
++            early = late
+         self.early = early
+         self.late = late
+         self.late_next = late + 1
+@@ -414,6 +433,9 @@
              self.issue([src], dst, access=cycles, kind="load")
              self.registers[dst] = self.load(address, size)
              self.ready_after(dst, self.timing.load_latency + cycles)
@@ -67,7 +92,7 @@
          elif opcode in (0x63, 0x6B, 0x73, 0x7B, 0x62, 0x6A, 0x72, 0x7A):
              is_register = opcode & 0x01
              if is_register:
-@@ -434,6 +449,24 @@
+@@ -434,6 +456,24 @@
          self.pc = (self.pc + 1) % SLOTS
          return None
  
@@ -94,7 +119,7 @@
          code = opcode & 0xF0
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -154,5 +154,112 @@
+@@ -154,5 +154,123 @@
              self.assertEqual(headers[1].verdict, 1)
  
  
@@ -203,6 +228,17 @@
 +                cycles[name, timing] = outcome.verdict
 +        self.assertEqual(cycles, {("paired", "pairing"): 9, ("paired", "one a cycle"): 10,
 +                                  ("after r10", "pairing"): 10, ("after r10", "one a cycle"): 10})
++
++    def test_exact_timing_fixes_the_pad_cost(self):
++        exact = ebpf.Timing(pairing=True, exact=True)
++        verdicts = {}
++        for name, first in (("paired", "mov r4, 1"), ("after call", "ktime"), ("after jump", "jeq r1, 1, +0")):
++            text = f"{first}\n{PAD}\nlddw r2, 5\nmov r5, 2\nktime\nexit"
++            verdicts[name] = run_at(0, image(text), timing=exact).verdict
++            if name != "paired":
++                with self.assertRaises(ebpf.ModelError):
++                    run_at(0, image(text), timing=ebpf.Timing(pairing=True))
++        self.assertEqual(verdicts, {"paired": 9, "after call": 10, "after jump": 10})
 +
 +
  if __name__ == "__main__":
