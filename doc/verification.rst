@@ -212,20 +212,47 @@ applies to a copy of the frozen RTL, model, bench and cases under
 ``build/eco/source``: the RTL of fetch and issue, the model's
 instruction set, a new case ``immediate`` with its generator, and the
 bench. The frozen files are not edited. ``python3 -m unittest discover -s
-model`` in the patched copy ran 29 tests, all passing, and the patched
+model`` in the patched copy ran 30 tests, all passing, and the patched
 generator writes the case files of 1.0 unchanged.
 
 The case ``immediate`` holds, on every core: each failing case of review
 rows 19 to 21; the load followed at once by words that read its
 destination in both lanes; the load in word 255 and the wrap to word 0;
 a backward jump onto a load and a jump onto a partner (opcode 0,
-illegal); the load at an odd index (illegal) and the same program padded
-by the loader's rule (runs); a load reached from an odd entry point;
-each malformed form (source not 0, a partner field not zero, destination
-above 10); loads that wait for a lookup or a multiply into their
+illegal); backward and forward jumps onto the loader's no-op in front of
+a load, with the loaded values used; the load at an odd index (illegal)
+and the same program padded by the loader's rule (runs); a load reached
+from an odd entry point; each malformed form (source not 0, a partner
+field not zero, destination above 10), and a load with its own offset
+set (legal); loads that wait for a lookup or a multiply into their
 destination; the load in the last issue cycle of the budget; the cost of
-the loader's no-op paired and alone; and loads in every core's program at
-the full header rate, leaving at exactly 80 cycles.
+the loader's no-op; and loads in every core's program at the full header
+rate, leaving at exactly 80 cycles.
+
+After these, the case loads an image of its own. A 0x18 instruction at
+slot 511, the last of the program memory, is reached after stores, by a
+jump and as the entry, and each time ends with the default verdict and
+the earlier stores. A program write replaces the word of a load between
+packets that run it, on two cores while the other two still run the old
+word. Reset falls while every core runs a loop of loads, and the first
+program of each core after it stores loaded values and exits on one.
+
+The no-op's cost is read with ``ktime`` in the program's third word, in
+cycle 9 where the no-op pairs and 10 where it does not. The pairing rule
+fixes these cycles, so the generator's model takes its early bound equal
+to its late bound for these programs and the case checks equality after
+a pair, after a call and after a jump that is not taken. After a write of
+r10 the case checks only that ``ktime`` reads 10 at most, because the
+specification does not say how long a result for r10 stays outstanding.
+
+The form after a call fails on the patched RTL. Its ``ktime`` reads 9,
+so the no-op pairs with the call, while the section "Program loader" of
+the interface specification says that it does not pair after a call.
+The general pairing rule names only a jump or ``exit`` as a first
+instruction that keeps the second from pairing, and the RTL of 1.0
+already pairs an instruction after ``ktime``. The RTL and the
+specification disagree here, and the test stays in the case until one
+of them is changed.
 
 The sign-off command runs at most twelve bench runs, which 1.0 uses, and a
 run outside them is neither run by the bench check nor counted at a
@@ -261,14 +288,14 @@ lacked the map case, the one build file over 1 MB, so the clean bench
 failed too; each entry now names it under ``needs``.
 
 Weaknesses of the immediate case that are known and not yet tested: the
-load's own offset field is not checked (a load with a non-zero offset is
-not in the case); no jump lands on the loader's no-op; no load sits at
-slot 511 as the last instruction of the memory; reset and a program write
-around a load are not run; and the no-op's cost is checked only as an
-upper bound. The sign-off command's mutants are drawn from the whole
-patched RTL; whether a draw falls in the patched logic has not been read
-from its report, so the planted faults above stand in for mutants of that
-logic.
+no-op's cost after a write of r10 is checked only as a bound; slot 0,
+where the partner of a load at slot 511 would wrap to, holds an ordinary
+instruction and not the form of a partner; and the tests added with the
+image of its own, the jumps onto the no-op and the exact cost of the
+no-op have not been run on the RTL of 1.0 or against the nine faults.
+The sign-off command's mutants are drawn from the whole patched RTL;
+whether a draw falls in the patched logic has not been read from its
+report, so the planted faults above stand in for mutants of that logic.
 
 Checks of the netlists and the layout
 -------------------------------------
