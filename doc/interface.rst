@@ -161,7 +161,8 @@ A program word holds two instructions, the one at the even index first. Both
 issue in one cycle when the first can issue in that cycle, the second could
 issue in it alone, and
 
-* the first is not a jump or ``exit``,
+* the first is not a jump or ``exit`` (a ``call`` of ``ktime`` is neither,
+  so the instruction after it can pair with it),
 * the second neither reads nor writes the register that the first writes (a
   store writes none),
 * at most one of them is a load or store, and at most one a multiply,
@@ -468,9 +469,9 @@ The no-op writes no register and is never taken, because no value is below
 0 unsigned. It is always the second instruction of its word and follows the
 pairing rule. It costs no issue cycle where it pairs with the first
 instruction of its word, and one issue cycle where it does not. It does not
-pair after a jump, ``call``, ``exit`` or an instruction that writes R10, nor
-where a jump lands on it. Like any reader of R10, it waits while a result
-for R10 is outstanding.
+pair after a jump, ``exit`` or an instruction that writes R10, nor where a
+jump lands on it. Like any reader of R10, it waits while a result for R10
+is outstanding.
 
 Order and hazards
 ~~~~~~~~~~~~~~~~~

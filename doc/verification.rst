@@ -240,19 +240,23 @@ program of each core after it stores loaded values and exits on one.
 The no-op's cost is read with ``ktime`` in the program's third word, in
 cycle 9 where the no-op pairs and 10 where it does not. The pairing rule
 fixes these cycles, so the generator's model takes its early bound equal
-to its late bound for these programs and the case checks equality after
+to its late bound for these programs, and the case checks equality after
 a pair, after a call and after a jump that is not taken. After a write of
 r10 the case checks only that ``ktime`` reads 10 at most, because the
 specification does not say how long a result for r10 stays outstanding.
 
-The form after a call fails on the patched RTL. Its ``ktime`` reads 9,
-so the no-op pairs with the call, while the section "Program loader" of
-the interface specification says that it does not pair after a call.
-The general pairing rule names only a jump or ``exit`` as a first
-instruction that keeps the second from pairing, and the RTL of 1.0
-already pairs an instruction after ``ktime``. The RTL and the
-specification disagree here, and the test stays in the case until one
-of them is changed.
+When the check became exact, the form after a call failed on the patched
+RTL: ``ktime`` read 9 where the case expected 10. The text of release 1.1
+in the interface specification, section "Program loader", said that the
+no-op does not pair after a call. The general pairing rule names only a
+jump or ``exit``, the RTL of release 1.0 pairs any instruction after
+``ktime``, and the model of 1.0 took a call as a jump, which only made its
+late bound later, so no test of 1.0 could see the difference. The RTL of
+1.0 is frozen and pairing changes only cycles, so the specification now
+says that a call of ``ktime`` is neither a jump nor ``exit``, the patched
+model pairs after a call, and the form checks that ``ktime`` reads 9. A
+design that does not pair there reads 10 and fails the form, and the
+first run showed that the form tells the two apart.
 
 The sign-off command runs at most twelve bench runs, which 1.0 uses, and a
 run outside them is neither run by the bench check nor counted at a
@@ -287,15 +291,22 @@ faults (``eco-1``). An earlier faults run was void: the planted copies
 lacked the map case, the one build file over 1 MB, so the clean bench
 failed too; each entry now names it under ``needs``.
 
+The nine faults were run with the case as it now stands, and each was
+caught (``--only faults``, 9 of 9). The no-op's cost forms fail on the
+fault ``partner_issued`` and on the RTL of 1.0. The jumps onto the no-op,
+slot 511, the rewritten load and the reset among loads come late in the
+case, and no bad input has yet been seen to fail them: none of the nine
+faults reaches them, and the bench stops after ten errors, which the RTL
+of 1.0 reaches earlier in the case.
+
 Weaknesses of the immediate case that are known and not yet tested: the
 no-op's cost after a write of r10 is checked only as a bound; slot 0,
 where the partner of a load at slot 511 would wrap to, holds an ordinary
-instruction and not the form of a partner; and the tests added with the
-image of its own, the jumps onto the no-op and the exact cost of the
-no-op have not been run on the RTL of 1.0 or against the nine faults.
-The sign-off command's mutants are drawn from the whole patched RTL;
-whether a draw falls in the patched logic has not been read from its
-report, so the planted faults above stand in for mutants of that logic.
+instruction and not the form of a partner; and the late tests above have
+not been seen to fail. The sign-off command's mutants are drawn from the
+whole patched RTL; whether a draw falls in the patched logic has not been
+read from its report, so the planted faults above stand in for mutants of
+that logic.
 
 Checks of the netlists and the layout
 -------------------------------------

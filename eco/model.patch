@@ -82,7 +82,19 @@
          self.early = early
          self.late = late
          self.late_next = late + 1
-@@ -414,6 +433,9 @@
+@@ -310,8 +329,9 @@
+         if self.previous is None or self.pc % 2 == 0 or self.previous[0] != self.pc - 1:
+             return False
+         _, cycle, first_kind, written = self.previous
+-        # call sits among the jumps, so a ktime first is not taken to pair
+-        if first_kind in ("jump", "call", "exit"):
++        # a call of ktime is neither a jump nor exit, so the next instruction
++        # can pair with it, as in the RTL of release 1.0
++        if first_kind in ("jump", "exit"):
+             return False
+         if written is not None and (written in sources or written == destination):
+             return False
+@@ -414,6 +434,9 @@
              self.issue([src], dst, access=cycles, kind="load")
              self.registers[dst] = self.load(address, size)
              self.ready_after(dst, self.timing.load_latency + cycles)
@@ -92,7 +104,7 @@
          elif opcode in (0x63, 0x6B, 0x73, 0x7B, 0x62, 0x6A, 0x72, 0x7A):
              is_register = opcode & 0x01
              if is_register:
-@@ -434,6 +456,24 @@
+@@ -434,6 +457,24 @@
          self.pc = (self.pc + 1) % SLOTS
          return None
  
@@ -235,10 +247,10 @@
 +        for name, first in (("paired", "mov r4, 1"), ("after call", "ktime"), ("after jump", "jeq r1, 1, +0")):
 +            text = f"{first}\n{PAD}\nlddw r2, 5\nmov r5, 2\nktime\nexit"
 +            verdicts[name] = run_at(0, image(text), timing=exact).verdict
-+            if name != "paired":
++            if name == "after jump":
 +                with self.assertRaises(ebpf.ModelError):
 +                    run_at(0, image(text), timing=ebpf.Timing(pairing=True))
-+        self.assertEqual(verdicts, {"paired": 9, "after call": 10, "after jump": 10})
++        self.assertEqual(verdicts, {"paired": 9, "after call": 9, "after jump": 10})
 +
 +
  if __name__ == "__main__":
