@@ -223,9 +223,11 @@ check-views: $(VIEWS)/stamp
 	  --asynchronous $(VIEW_ASYNCHRONOUS) --work $(REPORTS)/check_views
 
 # the whole sign-off of both releases from the committed files under the release bars (nothing
-# may be pending), run side by side, and the project's own checks on each routed block; release
-# 1.0's routed DEF must stay byte for byte that of its sign-off
+# may be pending), and the project's own checks on each routed block; release 1.0's routed DEF
+# must stay byte for byte that of its sign-off
 SIGNOFF_JOBS := 4
+# the two sign-off runs go one after the other, because side by side with the own checks they
+# needed more than the machine's 48 GB and one was killed
 SIGNOFF_OUT := build/signoff/full
 ROUTED_NETLIST := $(VERIFY)/layout/route.v
 RELEASE_DEF_MD5 := 93a62ac236751af7c7587611cc1260b7
@@ -242,17 +244,19 @@ signoff:
 	  md5=$$(md5sum < $(BASE_RESULTS)/route.def | cut -d' ' -f1); \
 	  if [ "$$md5" = "$(RELEASE_DEF_MD5)" ]; then echo "PASS release 1.0 routed DEF: MD5 $$md5"; \
 	  else echo "FAIL release 1.0 routed DEF: MD5 $$md5, signed off as $(RELEASE_DEF_MD5)"; failed="$$failed release-def"; fi; \
-	  pids=""; \
 	  for release in $(RELEASES); do \
 	    case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; esac; \
 	    echo "signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release"; \
-	    signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release > $(SIGNOFF_OUT)-$$release.log 2>&1 & \
-	    pids="$$pids $$!"; \
 	  done; \
+	  ( for release in $(RELEASES); do \
+	      case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; esac; \
+	      signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release > $(SIGNOFF_OUT)-$$release.log 2>&1; \
+	    done ) & \
+	  runs=$$!; \
 	  for release in $(RELEASES); do \
 	    $(MAKE) RELEASE=$$release own-checks || failed="$$failed own-checks-$$release"; \
 	  done; \
-	  for pid in $$pids; do wait $$pid; done; \
+	  wait $$runs; \
 	  for release in $(RELEASES); do \
 	    echo "release $$release: sign-off"; cat $(SIGNOFF_OUT)-$$release.log; \
 	    tail -1 $(SIGNOFF_OUT)-$$release.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$release"; \
