@@ -300,6 +300,8 @@ ci:
 	$(MAKE) scanshift
 	$(MAKE) equiv NETLIST=$(ROUTED_NETLIST)
 	signoff run signoff/catalpa.toml --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
+	$(MAKE) eco-source
+	signoff run signoff/catalpa_eco.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-eco-function
 	$(MAKE) RELEASE=1.1 route
 	$(MAKE) RELEASE=1.1 equiv NETLIST=$(ECO)/verify/layout/route.v
 
