@@ -287,7 +287,7 @@ Fault                            What it breaks
 
 The run ``immediate`` failed on the RTL of 1.0 and caught each of the nine
 faults when the case was written; the sign-off runs of 1.1 repeat the
-faults (``eco-1``). An earlier faults run was void: the planted copies
+faults (``eco-1``, and ``signoff-7`` with the case as it now stands). An earlier faults run was void: the planted copies
 lacked the map case, the one build file over 1 MB, so the clean bench
 failed too; each entry now names it under ``needs``.
 
@@ -304,9 +304,10 @@ no-op's cost after a write of r10 is checked only as a bound; slot 0,
 where the partner of a load at slot 511 would wrap to, holds an ordinary
 instruction and not the form of a partner; and the late tests above have
 not been seen to fail. The sign-off command's mutants are drawn from the
-whole patched RTL; whether a draw falls in the patched logic has not been
-read from its report, so the planted faults above stand in for mutants of
-that logic.
+whole patched RTL. Its list of mutants in the release run of 1.1
+(``signoff-7``, seed 1) holds none on a patched line of fetch or issue,
+and its five survivors are those of release 1.0, so the planted faults
+above stand in for mutants of the patched logic.
 
 Checks of the netlists and the layout
 -------------------------------------
@@ -345,4 +346,5 @@ On run ``route-1`` all passed but ``xcheck`` on the layout's netlist, where
 chains ended on flops without a reset; ``scan_out`` has since been gated by
 ``scan_mode``. On run ``route-7`` every check passed, and again in the
 clean-checkout runs ``signoff-4`` and ``signoff-5``, where ``make signoff``
-runs them all after the sign-off command.
+runs them all after the sign-off command, and in ``signoff-7`` on the
+layouts of both releases.

@@ -18,72 +18,68 @@ shows the routed block.
 
 | Release | Commit | Sign-off run | What changed |
 |---|---|---|---|
-| 1.0 | `14929be` | `signoff-5`: SIGNOFF PASS under the release bars, every own check passed | first release |
-| 1.1 | not released | none yet: see below | the 64-bit immediate load (opcode 0x18) as a functional ECO on the routed database of 1.0 |
+| 1.0 | `14929be` | `signoff-5`: SIGNOFF PASS under the release bars, every own check passed; repeated in `signoff-7` | first release |
+| 1.1 | `9840512` | `signoff-7`: SIGNOFF PASS under the release bars for both releases, every own check passed | the 64-bit immediate load (opcode 0x18) as a functional ECO on the routed database of 1.0 |
 
-Release 1.0 is signed off. `make signoff`, run once from a clean checkout of
-commit `14929be` with an empty build folder (run `signoff-5`), ended
+Both releases are signed off. `make signoff`, run once from a clean
+checkout of commit `9840512` with an empty build folder and an empty HOME
+(run `signoff-7`, `runs/signoff-7.rst`), rebuilt release 1.0 and the ECO
+of release 1.1 from the committed files and ended
 
+    PASS release 1.0 routed DEF: MD5 93a62ac236751af7c7587611cc1260b7
+    own checks of release 1.0: every check passed
+    own checks of release 1.1: every check passed
     SIGNOFF PASS catalpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS catalpa-eco: 31 passed; not applicable: antenna, rebuilt, levels
     make signoff: every step passed
 
 The sign-off command ran under its release bars, in both modes at SS, TT
-and FF, with nothing pending (`signoff/pending` is empty), and the
-project's own checks (the flow's rules on the routed database, floorplan
-and scan rules, layout targets, the shift through every chain, the
-four-state check, the equivalence of the routed netlist, the tree report
-and the check of the timing models) passed on the same layout. The figures
-below come from that run. The flow is that of run `route-7`; the routed DEF
-of `signoff-5` is byte-identical to that of `signoff-4` (the same run from
-commit `62ec6dd`, without the release bars), and every sign-off figure of
-the two equals those of `signoff-3`. The repository holds no tag; releases
-are named by commit in the table above.
+and FF, with nothing pending (`signoff/pending` is empty). The project's
+own checks (the flow's rules on the routed database, floorplan and scan
+rules, layout targets, the shift through every chain, the four-state
+check, the equivalence of the routed netlist, the tree report and the
+check of the timing models) passed on both layouts. Release 1.0 was first
+signed off in `signoff-5` from commit `14929be`; every figure of its
+report in `signoff-7` equals that of `signoff-5`. The repository holds no
+tag; releases are named by commit in the table above.
 
-Release 1.1 is open. Its sources are patches in `eco/` to a copy of the
-frozen RTL, model, bench and cases; its layout is the stage
-`flow/catalpa/eco.tcl` on the routed database of 1.0, built by
-`make RELEASE=1.1 gds views`; its sign-off configuration is
-`signoff/catalpa_eco.toml` (see `runs/eco-1.rst`). The frozen sources and
-flow of 1.0 are unchanged, and `make` still rebuilds the routed DEF of 1.0
-byte for byte (MD5 93a62ac236751af7c7587611cc1260b7, checked by
-`make signoff`). What has been run on 1.1 and what has not is listed under
-"Open items". The whole sign-off of the ECO under the release bars (run
-`eco-1`, on the build of commit `5206c41`) passed every check but the
-record, which had no row for `catalpa-eco` yet:
+Release 1.1 is built from patches in `eco/` to a copy of the frozen RTL,
+model, bench and cases, and its layout is the stage
+`flow/catalpa/eco.tcl` on the routed database of 1.0
+(`make RELEASE=1.1 gds views`). Its sign-off configuration,
+`signoff/catalpa_eco.toml`, holds the ports, pins, pin order, outline,
+clock tree, the placement of every old cell and the M8, M9 and V8 layers
+of 1.0, and `signoff-7` found no change in any of them. The ECO adds 501
+cells and reroutes 1,477 nets (goals: at most 1,002 and 2,954), and
+removes, resizes or moves none. The bench's immediate case and the twelve
+runs of 1.0 pass on the patched RTL and on both netlists, and nine faults
+planted in the patched logic are each caught.
 
-    SIGNOFF FAIL catalpa-eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
-
-In that run the ECO adds 501 cells and reroutes 1,477 nets, and removes,
-resizes or moves none; func setup at SS is +28.9 ps (1.0: +29.3 ps), hold
-at FF +1.5 ps (1.0: +1.7 ps), latency 80 cycles, power 196.5 mW and the
-drop 1.98% VDD and 2.21% VSS at the window of 1.0 (`runs/eco-1.rst`). The
-project's own checks passed on the ECO layout (`make RELEASE=1.1
-own-checks`, same build).
-
-The RTL is frozen at commit `1385f88`. The outline for the frozen netlist
-(commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
+The RTL of 1.0 is frozen at commit `1385f88`. The outline for the frozen
+netlist (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
 328.32 x 166.32 um, 2:1 west to east, which the scanned netlist fills to
 62.1% (cells, taps and macros over the core).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-7`) |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | mode func: setup +29.3 ps at SS, hold +1.7 ps at FF; mode shift: setup +2,884 ps, hold +1.7 ps at FF | `signoff-5` |
-| latency west to east | exactly 80 cycles | 80 to 80 | `signoff-5`, bench `test=workload` |
-| header interval | 16 cycles | 16 | `signoff-5`, bench `test=workload` |
-| first-bucket hit | within 10 cycles of leaving the core | 6 cycles by the map's latency assertion; 8 cycles from lookup to dependent issue, bound 12 | bench `test=lookup` |
-| static IR drop | 3% per rail at 1.25 times the peak-workload power, 2.4% at the measured power | 1.98% VDD, 2.21% VSS at 196.2 mW over the steady stream of the heaviest-draw workload (2.48% and 2.76% scaled to 1.25 times); estimate, resting on the memories' power | `signoff-5`, `power-1` |
-| port registers | within 5% of the period (41.7 ps) of the mean arrival | 10.6 ps at SS | `signoff-5` |
-| port buffers | a buffer at each port that switches | 1,048 kept buffers, 0 ports without | `signoff-5` |
-| SLVT share | at most 35% of cells | 18.5% of routed cells | `make targets` in `signoff-5` |
-| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | `make targets` in `signoff-5` |
-| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | `signoff-5` |
-| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | `signoff-5` |
-| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows in the run; about 393 with twelve more draws) | `signoff-5`, `drc-2` |
-| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | `signoff-5` with `make equiv` |
-| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | `make scanshift` in `signoff-5` |
-| size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | `signoff-5` with `make targets` |
-| coverage | 90% of lines and branches | 100% and 99.5% | `signoff-5` |
-| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | `signoff-5` |
+| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | func: setup +29.3 ps at SS, hold +1.7 ps at FF; shift: setup +2,884 ps, hold +1.7 ps at FF | func: setup +28.9 ps at SS, hold +1.5 ps at FF; shift: setup +2,882 ps, hold +1.5 ps at FF |
+| latency west to east | exactly 80 cycles | 80 to 80 | 80 to 80 |
+| header interval | 16 cycles | 16 | 16 |
+| first-bucket hit | within 10 cycles of leaving the core | 6 cycles by the map's latency assertion; 8 cycles from lookup to dependent issue, bound 12 (bench `test=lookup`) | the same bench run passes; the map is not changed |
+| static IR drop | 3% per rail at 1.25 times the peak-workload power, 2.4% at the measured power | 1.98% VDD, 2.21% VSS at 196.2 mW over the steady stream of the heaviest-draw workload (2.48% and 2.76% scaled to 1.25 times; `power-1`) | 1.98% VDD, 2.21% VSS at 196.5 mW over the same window |
+| port registers | within 5% of the period (41.7 ps) of the mean arrival | 10.6 ps at SS | 10.6 ps at SS |
+| port buffers | a buffer at each port that switches | 0 ports without | 0 ports without |
+| SLVT share | at most 35% of cells | 18.5% of routed cells | 18.6% of routed cells |
+| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | 62.1% on the floorplan of 1.0, 65.1% routed |
+| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | unchanged (frozen) |
+| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | the same; M8, M9 and V8 unchanged (frozen) |
+| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows in the run; about 393 with twelve more draws, `drc-2`) | 0 and 0 (DRC on the same 113 windows) |
+| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | pass; routed ECO netlist equal to the patched RTL and to its resynthesized netlist |
+| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | the same chains; shift simulation passes |
+| size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | 94,388 synthesized (patched RTL), 112,164 routed |
+| coverage | 90% of lines and branches | 100% and 99.5% | 100% and 99.5% |
+| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | 90% and 90% (seed 1, no mutant drawn in the patched logic); 9 of 9 planted faults caught |
+| ECO goals | cells added at most 1,002, nets rerouted at most 2,954 | not an ECO | 501 and 1,477; none removed, resized or moved |
 
 The memories' Liberty has a typical view only, and their power is the
 specification's figure on top of Liberty's, so the memory paths, the power
@@ -131,16 +127,16 @@ on an idle machine in `eco-1`'s build).
 
 `make signoff` builds both releases from the committed files to the GDS
 and the hand-off views, checks that the routed DEF of 1.0 keeps its MD5,
-runs the whole sign-off of each under the release bars side by side
+runs the whole sign-off of each under the release bars
 (`signoff/catalpa.toml` and `signoff/catalpa_eco.toml` with `--release`,
-which fails on any pending item) and the project's own checks on each
-routed block (`make RELEASE=... own-checks`), and fails unless both
-sign-off runs end SIGNOFF PASS and every check passes. In this form it has
-not yet been run from a clean checkout. The form for 1.0 alone took 89
-minutes alone on the machine (`signoff-4`): the flow to the GDS about 3
-minutes, the views 1, the sign-off run at four jobs 61 and the own checks
-25; the release run `signoff-5` took 96 minutes while other runs shared
-the machine.
+which fails on any pending item) one after the other, with the project's
+own checks on each routed block (`make RELEASE=... own-checks`) beside the
+first, and fails unless both sign-off runs end SIGNOFF PASS and every
+check passes. It took 125 minutes from a clean checkout on a machine with
+nothing else running (`signoff-7`): both builds 5 minutes, the sign-off of
+1.0 55 and that of 1.1 64, with the own checks inside the first. Each
+sign-off run holds up to about 20 GB, so two side by side with the own
+checks ran out of the machine's 48 GB (`signoff-6`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
 `views` (timing models of both modes at SS, TT and FF, abstract, netlists
@@ -158,31 +154,31 @@ Python 3, with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items
 
-Release 1.1 is not signed off:
+Nothing is pending against the limits for either release. What the bench
+of release 1.1 does not yet test is listed in `doc/verification.rst`:
 
-- The record row of `catalpa-eco` in `runs/signoff.csv` was written by run
-  `eco-2` (`--record`, SIGNOFF PASS without the release bars); no run under
-  the release bars has compared with it yet.
-- The clean-checkout `make signoff` of both releases, which is to be the
-  release record of 1.1, has not been run, and `.ci/run` has not been timed
-  with the ECO steps.
-- The bench's immediate case does not check the load's own offset field, a
-  jump onto the loader's no-op, a load at slot 511, reset or a program
-  write around a load, and checks the no-op's cost only as an upper bound
-  (`doc/verification.rst`).
+- The no-op's cost after a write of R10 is checked only as a bound, since
+  the specification does not say how long a result for R10 stays
+  outstanding.
+- The tests that come late in the immediate case (jumps onto the loader's
+  no-op, a load at slot 511, a program write over a load, reset while
+  loads run) have not been seen to fail on a bad input.
+- The seed-1 draw of mutants holds none on a patched line; the nine
+  planted faults stand in for mutants of the patched logic.
 - The sign-off command's bench takes twelve runs at most, all used by 1.0,
   so the immediate case plays after the instruction case in one run
   (`+test=instructions +then=immediate`).
 
-Nothing is pending against the limits for release 1.0. What is left
-unchecked or rests on estimates:
+What is left unchecked or rests on estimates, for both releases:
 
 - The DRC deck of the sign-off command ran on 113 of the die's 561 windows
   in the release run, and on about 393 with twelve more draws, all clean
   (`drc-2`). The draws favour windows with cells: of the 168 windows never
   drawn, 142 lie wholly or mostly over the memories, where only the wires
   above them are drawn, and 26 mostly outside them. The deck has not
-  checked those 168 windows.
+  checked those 168 windows. The further draws of `drc-2` ran on the
+  layout of 1.0; on that of 1.1 the deck checked only the 113 windows of
+  its release run.
 - The memories' Liberty views carry internal power, and sign-off adds the
   specification's access power to it, so the memories draw 149.9 mW of the
   block's 196.2 mW. The specification says that the memory models carry no
