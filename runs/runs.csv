@@ -25,3 +25,4 @@ eco-1,2026-12-22,working tree after 5206c41,whole sign-off of release 1.1 (ECO) 
 eco-2,2026-12-22,fa1a3f0 (build of 5206c41),whole sign-off of release 1.1 with --record (without the release bars),,,,,,,SIGNOFF PASS catalpa-eco: 30 passed; record N/A as it wrote the catalpa-eco row of runs/signoff.csv
 signoff-6,2026-12-22,4b2f6c2,make signoff of both releases from a clean checkout (sign-off runs side by side),29.3 (func SS; release 1.0),0,1.7 (func FF; release 1.0),,0 (drc on 113 of 561 windows; release 1.0),17496,failed: release 1.0 SIGNOFF PASS under --release and every own check of both releases passed; the release 1.1 run was killed out of memory after its frozen check
 signoff-7,2026-12-22,9840512,make signoff of both releases from a clean checkout under the release bars (release 1.1),28.9 (func SS; release 1.1),0,1.5 (func FF; release 1.1),,0 (drc on 113 of 561 windows),17542,SIGNOFF PASS under --release for catalpa (29 passed; figures equal to signoff-5) and catalpa-eco (31 passed); every own check of both passed; 7471 s; frozen 501 added 0 removed 0 resized 0 moved 1477 rerouted; 1.0 route.def MD5 unchanged
+ci-3,2026-12-22,a613e9f,.ci/run in a fresh clone with an empty HOME (with the bench route and equivalence of release 1.1),,,,,,,passed in 1239 s with the machine otherwise idle; route.def of 1.0 and of the ECO byte-identical to signoff-7

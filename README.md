@@ -115,15 +115,15 @@ check of the placed and routed databases against the flow's rules
 (unmatched constraints, unconstrained points, negative slack, illegal
 macros, unconnected supplies, unrouted nets, router violations), the
 floorplan and scan check, the layout targets, a shift through every scan
-chain, the equivalence proof of the routed netlist against the RTL, and the
-sign-off command's early check on the placed DEF. `.ci/run` took 1,333 s
-(22 minutes) from a fresh clone of the release commit `14929be` with an
-empty HOME and an empty build folder (run `ci-2`), within the aim of 30
-minutes; its routed DEF was byte-identical to that of the release run.
-`make ci` now also routes the ECO of release 1.1 and proves its routed
-netlist equivalent to the patched RTL; `.ci/run` has not been timed with
-these two steps (the ECO stage took 26 s and its equivalence about a minute
-on an idle machine in `eco-1`'s build).
+chain, the equivalence proof of the routed netlist against the RTL and the
+sign-off command's early check on the placed DEF. For release 1.1 it then
+runs the bench on the patched sources, the ECO stage through detailed
+routing, and the equivalence proof of the routed ECO netlist against the
+patched RTL. `.ci/run` took 1,239 s (21 minutes) from a fresh clone of
+commit `a613e9f` with an empty HOME and an empty build folder, on a
+machine with nothing else running (run `ci-3`), within the aim of 30
+minutes; its routed DEFs of both releases were byte-identical to those of
+the release run `signoff-7`.
 
 `make signoff` builds both releases from the committed files to the GDS
 and the hand-off views, checks that the routed DEF of 1.0 keeps its MD5,
