@@ -33,9 +33,10 @@ ended::
 
 Both reports give ``release`` as true and nothing as not run. The routed
 DEF of the ECO has the MD5 ``d1e4e5842bee197adc6c9f41d7d408d9``, that of
-the builds of ``eco-1`` and ``signoff-6``. Every figure of the release 1.0
-report equals that of ``signoff-5``, and its record check passed (20 of
-20).
+the builds of ``eco-1`` and ``signoff-6``. The 20 figures of the release
+1.0 record (setup +29.3 ps, hold +1.7 ps, 196.2 mW, 93,759 synthesized
+cells and the rest) came out as in ``signoff-5``, and its record check
+passed (20 of 20).
 
 Release 1.1
 -----------

@@ -39,8 +39,8 @@ own checks (the flow's rules on the routed database, floorplan and scan
 rules, layout targets, the shift through every chain, the four-state
 check, the equivalence of the routed netlist, the tree report and the
 check of the timing models) passed on both layouts. Release 1.0 was first
-signed off in `signoff-5` from commit `14929be`; every figure of its
-report in `signoff-7` equals that of `signoff-5`. The repository holds no
+signed off in `signoff-5` from commit `14929be`; the 20 figures that its
+record holds came out in `signoff-7` as in `signoff-5`. The repository holds no
 tag; releases are named by commit in the table above.
 
 Release 1.1 is built from patches in `eco/` to a copy of the frozen RTL,
