@@ -1,16 +1,24 @@
 include tools/tools.mk
+SYNTH_SCRIPT ?= tools/synth.tcl
 
 FLOW_HOME ?= /opt/orfs/flow
 
-# release 1.0 is built from the frozen sources; release 1.1 is the ECO on its routed database
+# release 1.0 is built from the frozen sources; release 1.1 is the ECO on its routed database;
+# release 1.2, the 1.25 GHz grade, is 1.1's RTL placed and routed anew in 1.0's floorplan
 RELEASE ?= 1.0
 BASE_RESULTS := build/flow/results
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
+GRADE := build/grade
+GRADE_SOURCE := $(GRADE)/source
 ifeq ($(RELEASE),1.1)
 BUILD := $(ECO)/flow
 VERIFY := $(ECO)/verify
 CHECKS := $(ECO)/checks
+else ifeq ($(RELEASE),1.2)
+BUILD := $(GRADE)/flow
+VERIFY := $(GRADE)/verify
+CHECKS := $(GRADE)/checks
 else
 BUILD := build/flow
 VERIFY := build/verify
@@ -22,12 +30,19 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
 FROZEN_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ifeq ($(RELEASE),1.1)
+ifneq ($(filter 1.1 1.2,$(RELEASE)),)
 RTL := $(addprefix $(ECO_SOURCE)/,$(FROZEN_RTL))
 else
 RTL := $(FROZEN_RTL)
 endif
+ifeq ($(RELEASE),1.2)
+SDC := constraints/catalpa_1250_func.sdc
+LAYOUT_SDC := constraints/catalpa_1250_layout.sdc
+export SDC_FILE := $(LAYOUT_SDC)
+else
 SDC := constraints/catalpa_func.sdc
+LAYOUT_SDC := constraints/catalpa_layout.sdc
+endif
 SETUP := flow/catalpa/setup.tcl flow/lib/stage.tcl $(SDC) constraints/catalpa_layout.sdc
 FLOORPLAN := flow/catalpa/floorplan.tcl flow/catalpa/macros.tcl flow/catalpa/pins.tcl flow/catalpa/pdn.tcl flow/catalpa/bumps.tcl \
   flow/catalpa/scan_swap.tcl
@@ -41,6 +56,8 @@ export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export NUM_CORES := $(THREADS)
 export SYNTH_NETLIST := $(RESULTS)/catalpa.v
+# the functional constraints that the own checks time with
+export FUNC_SDC := $(SDC)
 
 .PHONY: synth floorplan place cts route gds paths analysis image tree check bumps clean FORCE check-stage ci
 .DELETE_ON_ERROR:
@@ -69,8 +86,8 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 endef
 
-$(STAMPS)/synth: $(if $(filter 1.1,$(RELEASE)),$(ECO_SOURCE)/stamp) FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl)
+$(STAMPS)/synth: $(if $(filter 1.1 1.2,$(RELEASE)),$(ECO_SOURCE)/stamp) FORCE
+	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT))
 
 $(RESULTS)/catalpa.v: $(STAMPS)/synth
 	@mkdir -p $(RESULTS)
@@ -91,6 +108,45 @@ $(RESULTS)/route.odb: $(STAMPS)/route $(RESULTS)/catalpa.v
 	@mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/bumps.toml $(RESULTS)/bumps.toml
 	$(call run,eco,ECO_START=$(BASE_RESULTS)/route.odb $(PNR_RUN) flow/catalpa/eco.tcl)
+
+else ifeq ($(RELEASE),1.2)
+# the grade's own stage scripts, with 1.0's outline, memories, channels and pins read from its
+# routed DEF, and 1.0's grid, bumps and scan scripts
+GRADE_FLOW := flow/catalpa_1250
+GRADE_SETUP := flow/catalpa/setup.tcl flow/lib/stage.tcl $(SDC) $(LAYOUT_SDC)
+GRADE_FLOORPLAN := $(GRADE_FLOW)/floorplan.tcl flow/catalpa/pdn.tcl flow/catalpa/bumps.tcl flow/catalpa/scan_swap.tcl \
+  $(BASE_RESULTS)/route.def
+GRADE_PLACE := $(GRADE_FLOW)/place.tcl flow/catalpa/scan_stitch.tcl flow/catalpa/scan_chains.tcl
+GRADE_CLOCK := $(GRADE_FLOW)/clock.tcl flow/catalpa/memory_clocks.tcl flow/catalpa/scan_chains.tcl \
+  flow/catalpa/scan_order.tcl
+GRADE_ROUTE := $(GRADE_FLOW)/route.tcl flow/catalpa/scan_chains.tcl
+
+$(BASE_RESULTS)/route.odb: FORCE
+	$(MAKE) RELEASE=1.0 route
+
+$(STAMPS)/floorplan: $(STAMPS)/synth $(BASE_RESULTS)/route.odb FORCE
+	$(call stamp,$(STAMPS)/synth $(GRADE_SETUP) $(GRADE_FLOORPLAN))
+
+$(RESULTS)/floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/catalpa.v
+	$(call run,floorplan,FLOORPLAN_REFERENCE=$(BASE_RESULTS)/route.def $(PNR_RUN) $(GRADE_FLOW)/floorplan.tcl)
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call stamp,$(STAMPS)/floorplan $(GRADE_SETUP) $(GRADE_PLACE))
+
+$(RESULTS)/place.odb: $(STAMPS)/place $(RESULTS)/floorplan.odb
+	$(call run,place,$(PNR_RUN) $(GRADE_FLOW)/place.tcl)
+
+$(STAMPS)/clock: $(STAMPS)/place FORCE
+	$(call stamp,$(STAMPS)/place $(GRADE_SETUP) $(GRADE_CLOCK))
+
+$(RESULTS)/clock.odb: $(STAMPS)/clock $(RESULTS)/place.odb
+	$(call run,clock,$(PNR_RUN) $(GRADE_FLOW)/clock.tcl)
+
+$(STAMPS)/route: $(STAMPS)/clock FORCE
+	$(call stamp,$(STAMPS)/clock $(GRADE_SETUP) $(GRADE_ROUTE))
+
+$(RESULTS)/route.odb: $(STAMPS)/route $(RESULTS)/clock.odb
+	$(call run,route,$(PNR_RUN) $(GRADE_FLOW)/route.tcl)
 
 else
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
@@ -192,18 +248,20 @@ VIEW_MODES := func shift
 
 views: $(VIEWS)/stamp
 
-$(VIEWS)/stamp: $(RESULTS)/route.odb $(RESULTS)/catalpa.gds flow/catalpa/views.tcl $(SDC) constraints/catalpa_shift.sdc
+VIEWS_SCRIPT := $(if $(filter 1.2,$(RELEASE)),flow/catalpa_1250/views.tcl,flow/catalpa/views.tcl)
+
+$(VIEWS)/stamp: $(RESULTS)/route.odb $(RESULTS)/catalpa.gds $(VIEWS_SCRIPT) $(SDC) constraints/catalpa_shift.sdc
 	@mkdir -p $(VIEWS) $(LOGS)
 	@for corner in $(VIEW_CORNERS); do \
 	  for mode in $(VIEW_MODES); do \
 	    echo "views: $$mode at $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 || \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(PNR_RUN) $(VIEWS_SCRIPT) > $(LOGS)/views_$${mode}_$$corner.log 2>&1 || \
 	      { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	  echo "views: constraints of $$mode"; \
-	  VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_SDC=1 $(PNR_RUN) flow/catalpa/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || \
+	  VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_SDC=1 $(PNR_RUN) $(VIEWS_SCRIPT) > $(LOGS)/views_$$mode.log 2>&1 || \
 	    { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
 	done
 	cp $(RESULTS)/catalpa.gds $(VIEWS)/catalpa.gds
@@ -222,34 +280,44 @@ check-views: $(VIEWS)/stamp
 	python3 scripts/check_views.py $(VIEWS) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE) --threads 4 \
 	  --asynchronous $(VIEW_ASYNCHRONOUS) --work $(REPORTS)/check_views
 
-# the whole sign-off of both releases from the committed files under the release bars (nothing
-# may be pending), and the project's own checks on each routed block; release 1.0's routed DEF
-# must stay byte for byte that of its sign-off
+# the whole sign-off of the releases from the committed files under the release bars (nothing
+# may be pending), and the project's own checks on each routed block; the routed DEFs of
+# releases 1.0 and 1.1 must stay byte for byte those of their sign-off
 SIGNOFF_JOBS := 4
-# the two sign-off runs go one after the other, because side by side with the own checks they
-# needed more than the machine's 48 GB and one was killed
+# the sign-off runs go one after the other, because side by side with the own checks two of
+# them needed more than the machine's 48 GB and one was killed
 SIGNOFF_OUT := build/signoff/full
 ROUTED_NETLIST := $(VERIFY)/layout/route.v
-RELEASE_DEF_MD5 := 93a62ac236751af7c7587611cc1260b7
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 1.2
 config_1.0 := signoff/catalpa.toml
 config_1.1 := signoff/catalpa_eco.toml
+config_1.2 := signoff/catalpa_1250.toml
+md5_1.0 := 93a62ac236751af7c7587611cc1260b7
+md5_1.1 := d1e4e5842bee197adc6c9f41d7d408d9
+def_1.0 := $(BASE_RESULTS)/route.def
+def_1.1 := $(ECO)/flow/results/route.def
 
 .PHONY: signoff views own-checks
 signoff:
-	$(MAKE) RELEASE=1.0 gds views
-	$(MAKE) RELEASE=1.1 gds views
+	$(foreach release,$(RELEASES),$(MAKE) RELEASE=$(release) gds views &&) true
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=""; \
-	  md5=$$(md5sum < $(BASE_RESULTS)/route.def | cut -d' ' -f1); \
-	  if [ "$$md5" = "$(RELEASE_DEF_MD5)" ]; then echo "PASS release 1.0 routed DEF: MD5 $$md5"; \
-	  else echo "FAIL release 1.0 routed DEF: MD5 $$md5, signed off as $(RELEASE_DEF_MD5)"; failed="$$failed release-def"; fi; \
+	  for release in 1.0 1.1; do \
+	    case $$release in 1.0) def=$(def_1.0); signed=$(md5_1.0);; 1.1) def=$(def_1.1); signed=$(md5_1.1);; esac; \
+	    if [ ! -f $$def ]; then \
+	      if echo " $(RELEASES) " | grep -q " $$release "; then echo "FAIL release $$release routed DEF: $$def missing"; failed="$$failed def-$$release"; fi; \
+	      continue; \
+	    fi; \
+	    md5=$$(md5sum < $$def | cut -d' ' -f1); \
+	    if [ "$$md5" = "$$signed" ]; then echo "PASS release $$release routed DEF: MD5 $$md5"; \
+	    else echo "FAIL release $$release routed DEF: MD5 $$md5, signed off as $$signed"; failed="$$failed def-$$release"; fi; \
+	  done; \
 	  for release in $(RELEASES); do \
-	    case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; esac; \
+	    case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; 1.2) config=$(config_1.2);; esac; \
 	    echo "signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release"; \
 	  done; \
 	  ( for release in $(RELEASES); do \
-	      case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; esac; \
+	      case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; 1.2) config=$(config_1.2);; esac; \
 	      signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release > $(SIGNOFF_OUT)-$$release.log 2>&1; \
 	    done ) & \
 	  runs=$$!; \
@@ -276,8 +344,14 @@ own-checks:
 	  $(MAKE) equiv NETLIST=$(ROUTED_NETLIST) || failed="$$failed equiv"; \
 	  $(MAKE) tree || failed="$$failed tree"; \
 	  $(MAKE) check-views || failed="$$failed check-views"; \
+	  $(if $(filter 1.2,$(RELEASE)),$(MAKE) RELEASE=1.2 special || failed="$$failed special";) \
 	  if [ -n "$$failed" ]; then echo "own checks of release $(RELEASE): failed:$$failed"; exit 1; fi; \
 	  echo "own checks of release $(RELEASE): every check passed"
+
+# the grade's special wiring, every layer of VDD and VSS, against release 1.0's
+.PHONY: special
+special: $(RESULTS)/route.odb
+	python3 scripts/check_special.py $(RESULTS)/route.def $(BASE_RESULTS)/route.def
 
 # the flow's rules on a stage's database, apart from what signoff/pending lists
 STAGE ?= place
@@ -304,6 +378,12 @@ ci:
 	signoff run signoff/catalpa_eco.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-eco-function
 	$(MAKE) RELEASE=1.1 route
 	$(MAKE) RELEASE=1.1 equiv NETLIST=$(ECO)/verify/layout/route.v
+	$(MAKE) grade-source
+	signoff run signoff/catalpa_1250.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-grade-function
+	$(MAKE) RELEASE=1.2 route
+	$(MAKE) RELEASE=1.2 check-stage STAGE=route
+	$(MAKE) RELEASE=1.2 special
+	$(MAKE) RELEASE=1.2 equiv NETLIST=$(GRADE)/verify/layout/route.v
 
 # the netlist that a layout stage holds, for the checks below
 LAYOUT_NETLIST := $(VERIFY)/layout/$(if $(TARGETS_DEF),$(basename $(notdir $(TARGETS_DEF))),none).v
@@ -336,3 +416,19 @@ $(ECO_SOURCE)/stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases/* mo
 	@touch $@
 
 include tools/verify.mk
+
+# release 1.2: the grade's bench is 1.1's with the tests in grade/ added; its RTL is 1.1's
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+
+.PHONY: grade-source
+grade-source: $(GRADE_SOURCE)/stamp
+
+$(GRADE_SOURCE)/stamp: $(ECO_SOURCE)/stamp $(GRADE_PATCHES)
+	@rm -rf $(GRADE_SOURCE)
+	@mkdir -p $(GRADE_SOURCE)
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(GRADE_SOURCE)/
+	@for patch in $(GRADE_PATCHES); do \
+	  echo "grade-source: $$patch"; \
+	  patch -s -p1 -d $(GRADE_SOURCE) < $$patch || exit 1; \
+	done
+	@touch $@

@@ -29,11 +29,12 @@ foreach {corner tag} {ss SS ff FF} {
 read_def $def_file
 
 # constraints
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/catalpa_func.sdc"}]
 puts "BEGIN sdc"
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/catalpa_func.sdc
+read_sdc $func_sdc
 puts "END sdc"
 if {$propagated} {
   set_propagated_clock [all_clocks]

@@ -27,10 +27,11 @@ if {$::env(CHECK_SIDE) eq "block"} {
 # The budgets count from the clock pin here, not from the mean arrival at the registers, since
 # the model has no registers to take a mean over. Both sides get the same numbers, so every
 # slack below is off the sign-off figure by the same mean arrival on both.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/catalpa_func.sdc"}]
 rename ::set_driving_cell ::set_driving_cell_kept
 proc ::set_driving_cell {args} {}
 set ::clock_tree_built 0
-read_sdc constraints/catalpa_func.sdc
+read_sdc $func_sdc
 rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
 set_propagated_clock [all_clocks]

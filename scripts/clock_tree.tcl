@@ -24,8 +24,9 @@ foreach memory $memories {
 read_def $def_file
 
 # constraints as after the tree
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/catalpa_func.sdc"}]
 set ::clock_tree_built 1
-read_sdc constraints/catalpa_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 if {$routed} {
