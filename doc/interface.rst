@@ -473,6 +473,34 @@ pair after a jump, ``exit`` or an instruction that writes R10, nor where a
 jump lands on it. Like any reader of R10, it waits while a result for R10
 is outstanding.
 
+In both releases a result for R10 is outstanding from the cycle in which its
+instruction issues, and a reader of R10 issues at the earliest:
+
+=======================================  =================================================
+Instruction that writes R10              First cycle of a reader of R10
+=======================================  =================================================
+ALU instruction, 64-bit immediate load   the next cycle, and a lookup with R10 as a key
+                                         register the cycle after that
+load                                     3 cycles later, 4 where the access spans two
+                                         8-byte words
+multiply                                 12 cycles later
+divide, modulo                           35 cycles later
+lookup                                   the cycle after its value is written, which
+                                         section "Lookups" bounds
+=======================================  =================================================
+
+A multiply or divide result that is ready in a cycle in which a load writes
+its result is written in the first cycle in which no load does, and its
+reader waits as long. A store writes no register, so a store through R10
+holds back no reader.
+
+Before the header copy has ended, a load or store that addresses the stack
+waits for the copy as one that addresses the context does, unless it
+addresses the stack through R10 with an offset from -512 to -1 and no
+instruction of the packet has yet written R10. Any write of R10 ends this,
+even one of the value that R10 holds, so a stack store through R10 after it
+waits until the copy has ended (cycle 20 where no load reads the header).
+
 Order and hazards
 ~~~~~~~~~~~~~~~~~
 

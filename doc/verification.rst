@@ -242,8 +242,9 @@ cycle 9 where the no-op pairs and 10 where it does not. The pairing rule
 fixes these cycles, so the generator's model takes its early bound equal
 to its late bound for these programs, and the case checks equality after
 a pair, after a call and after a jump that is not taken. After a write of
-r10 the case checks only that ``ktime`` reads 10 at most, because the
-specification does not say how long a result for r10 stays outstanding.
+r10 the case of release 1.1 checks only that ``ktime`` reads 10 at most,
+because the specification did not then say how long a result for r10 stays
+outstanding. The bench of release 1.2 checks the exact cycle (below).
 
 When the check became exact, the form after a call failed on the patched
 RTL: ``ktime`` read 9 where the case expected 10. The text of release 1.1
@@ -299,15 +300,124 @@ case, and no bad input has yet been seen to fail them: none of the nine
 faults reaches them, and the bench stops after ten errors, which the RTL
 of 1.0 reaches earlier in the case.
 
-Weaknesses of the immediate case that are known and not yet tested: the
-no-op's cost after a write of r10 is checked only as a bound; slot 0,
-where the partner of a load at slot 511 would wrap to, holds an ordinary
-instruction and not the form of a partner; and the late tests above have
-not been seen to fail. The sign-off command's mutants are drawn from the
-whole patched RTL. Its list of mutants in the release run of 1.1
-(``signoff-7``, seed 1) holds none on a patched line of fetch or issue,
-and its five survivors are those of release 1.0, so the planted faults
-above stand in for mutants of the patched logic.
+Weaknesses of the immediate case that are known and not yet tested: slot
+0, where the partner of a load at slot 511 would wrap to, holds an ordinary
+instruction and not the form of a partner; the rewritten load has not been
+seen to fail, and the reset among loads fails only through the program
+after it (section "Release 1.2: the grade's bench"). The sign-off
+command's mutants are drawn from the whole patched RTL. Its list of mutants
+in the release run of 1.1 (``signoff-7``, seed 1) holds none on a patched
+line of fetch or issue, and its five survivors are those of release 1.0, so
+the planted faults above stand in for mutants of the patched logic.
+
+Release 1.2: the grade's bench
+------------------------------
+
+Release 1.2 is the 1.25 GHz grade of release 1.1, with exactly its RTL. Its
+bench is that of 1.1 with the patches in ``grade/``, which ``make
+grade-source`` applies to ``build/eco/source`` into ``build/grade/source``:
+
+=====================  ==========================================================
+Patch                  Change
+=====================  ==========================================================
+``bench.patch``        the bench reads its cases from ``build/grade/source``
+``model.patch``        a store reaches the stack before the copy ends only
+                       through an unwritten r10, and three model tests of the
+                       rule for r10
+``cases.patch``        the immediate case checks the cycle after a write of r10
+                       exactly, in nine forms that replace the one bound
+=====================  ==========================================================
+
+The patched model runs 33 tests, all passing, and the patched generator
+writes every case file of 1.0 unchanged. The design file runs the twelve
+runs of 1.1 at 800 ps.
+
+The rule for results of r10 is given in the interface specification,
+section "Program loader". The immediate case checks it on every core with
+the no-op second in the word of a write of r10, a load in the next word and
+``ktime`` in the word after, and with a stack store through r10 paired with
+``ktime``. The generator's model takes the rule's latencies for these
+programs, with the early bound equal to the late bound, and each program
+exits with verdict 1 at exactly the cycle below, else with 0x80 and the
+cycle read.
+
+==================================================  ======
+Form                                                Cycle
+==================================================  ======
+no-op after ``mov r10, 0x400``                      10
+no-op after ``ldxdw r10, [r1+8]``                   12
+no-op after ``ldxdw r10, [r1+12]`` (two words)      13
+no-op after ``mul r10, 3``                          21
+no-op after ``div r10, 3``                          44
+no-op one word after ``lddw r10``, paired           10
+stack store after ``mov r10, 0x400``                20
+stack store after ``add r10, 0``                    20
+stack store through an unwritten r10                8
+==================================================  ======
+
+Each form was seen to fail on a bad input. A copy of the case made with
+the model's load latency one cycle longer expected verdicts 0x8D and 0x8E
+after the two loads, and the RTL gave 1 for both. In copies of the RTL, a
+reader of r10 held one more cycle after an ALU write read 11 after ``mov``
+and ``lddw`` (verdict 0x8B), and r10 taken as written from the program
+start held the store through an unwritten r10 until cycle 20 (verdict
+0x94, and the pairing test of 1.0 failed too). Two faults planted in the
+issue stage fail the run ``immediate`` and no other run, and are kept:
+with ``r10_write_pairs`` the no-op pairs with every write of r10 and reads
+9 in five forms (verdict 0x89), while the run ``immediate`` of 1.1 passes
+the same RTL, as its bound allows 9. With ``r10_write_keeps_frame`` the
+stack store after a write reads 8 (verdict 0x88, 2 errors).
+
+Three faults of the patched logic reach the late tests of the case. None of
+them fails another run of the bench.
+
+===========================  ====================================  ===========================================
+Fault                        What it breaks                        Errors (run ``grade-faults``)
+===========================  ====================================  ===========================================
+``partner_valid_past_jump``  a load read ahead past a taken jump   4 in ``jump to no-op`` from cycle 2654,
+                             marks its partner valid, which takes  then 6 in the two forms of ``full rate
+                             the place of the jump's target        word 255``
+``illegal_flag_unguarded``   the load's illegal flag is also       4 in ``last slot after stores``, cycle
+                             written when lane 0 takes the second  7486 on
+                             instruction of the word before
+``memory_flags_cleared``     the same for the load and store       4 in ``first programs after reset``, cycle
+                             flags, so that store is dropped       8144 on
+===========================  ====================================  ===========================================
+
+The three, and the two faults of r10, are ``[[fault]]`` entries of
+``signoff/catalpa_1250.toml``, beside the nine faults of release 1.1, which
+the grade's configuration plants in its own copy. In ``signoff run signoff/catalpa_1250.toml
+--only faults -j 4`` (run ``grade-faults``) each of the five was caught by
+the run ``instructions,then=immediate`` alone, and the clean copy passed
+all twelve runs. The runs ``grade-fn-1`` and ``grade-fn-2`` (design and
+bench, the second with the patches as they now stand) passed every item.
+
+A monitor on the fetch stage of every core (not part of the bench)
+recorded in every cycle of the twelve runs the inputs of the patched logic
+and the kind of instruction in each lane register. Of the late tests, only
+these reached states that no other test reaches:
+
+* The jumps onto the no-op, in the cycle after the backward jump, with both
+  lanes empty and a load's word read ahead on the memory's output. The
+  full-rate program that wraps from word 0 reaches the same state but for
+  the instruction in lane 1's register, as its word 2 holds a load, and the
+  fault above fails it too. No fault of the patched logic was found that
+  fails the jumps alone.
+* Slot 511 after stores, where the load sits in lane 1 behind a store that
+  issues alone while word 0, itself a load, is on the memory's output.
+  Reached by a jump or as the entry, the load is in lane 0 at once, as in
+  the forms at an odd index.
+* The first programs after reset, through their own word order (a store
+  that waits for its source, then a load's word), not through the reset.
+
+The patched logic keeps nothing across reset or between packets. Its two
+lane registers are reloaded in every cycle in which lane 0 is empty, and
+three faults of its reset term passed every run. The reset among loads
+can therefore fail only through the program after it. The rewritten load
+reached no state of its own: the next packet reads the rewritten word from
+the memory, and its programs pass the fetch states of the well-formed load
+in the first rounds, so no fault of the patched logic that acts on these
+states can fail it alone.
 
 Checks of the netlists and the layout
 -------------------------------------

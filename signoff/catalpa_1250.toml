@@ -61,3 +61,91 @@ reason = "the scan chains are stitched in the layout; scan_en low keeps every sc
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# planted faults of release 1.1's patched logic, whose function the grade keeps
+
+[[fault]]
+name = "destination_eleven"
+build = "patch -s -p4 -d build/grade/source < eco/faults/destination_eleven.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "lane1_gate_follows_valid"
+build = "patch -s -p4 -d build/grade/source < eco/faults/lane1_gate_follows_valid.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "no_wait_on_destination"
+build = "patch -s -p4 -d build/grade/source < eco/faults/no_wait_on_destination.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "odd_half_taken"
+build = "patch -s -p4 -d build/grade/source < eco/faults/odd_half_taken.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "partner_issued"
+build = "patch -s -p4 -d build/grade/source < eco/faults/partner_issued.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "partner_offset_unchecked"
+build = "patch -s -p4 -d build/grade/source < eco/faults/partner_offset_unchecked.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "partner_unchecked"
+build = "patch -s -p4 -d build/grade/source < eco/faults/partner_unchecked.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "source_unchecked"
+build = "patch -s -p4 -d build/grade/source < eco/faults/source_unchecked.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "upper_half_sign"
+build = "patch -s -p4 -d build/grade/source < eco/faults/upper_half_sign.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+# planted faults of the grade's bench
+
+[[fault]]
+name = "illegal_flag_unguarded"
+build = "patch -s -p4 -d build/grade/source < grade/faults/illegal_flag_unguarded.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "memory_flags_cleared"
+build = "patch -s -p4 -d build/grade/source < grade/faults/memory_flags_cleared.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "partner_valid_past_jump"
+build = "patch -s -p4 -d build/grade/source < grade/faults/partner_valid_past_jump.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "r10_write_keeps_frame"
+build = "patch -s -p4 -d build/grade/source < grade/faults/r10_write_keeps_frame.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "r10_write_pairs"
+build = "patch -s -p4 -d build/grade/source < grade/faults/r10_write_pairs.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
