@@ -242,3 +242,86 @@ plays the case ``immediate`` after the instruction case in one run.
        a pair that reads its destination, the load in word 255, loads in
        every core at the full header rate leaving at 80 cycles; the planted
        fault ``lane1_gate_follows_valid``
+
+Review of release 1.2
+---------------------
+
+Release 1.2 is the 1.25 GHz grade of release 1.1, placed and routed anew
+at 800 ps in the slot of the 1.2 GHz part (section "Release 1.2: the 1.25
+GHz grade" of the Catalpa block plan). Its plan was read against the locked
+limits, the run records, the constraints, the sign-off configurations and
+the Makefile, and the finding on the lock was tried in a scratch copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - The period of 833 ps stands in the functional constraints that
+       synthesis, the layout constraints and both sign-off configurations
+       read, and the design files give every bench run 0.833 ns. Setting it
+       to 800 there rebuilds release 1.0 with another MD5 and puts both
+       record rows out of their band; keeping it fails the grade's
+       constraint check and runs its workload 4% off the period, so its
+       power is wrong.
+     - high
+     - The grade has its own functional and layout constraints at 800 ps
+       and its own design file with a period of 0.800 ns. No file that
+       releases 1.0 and 1.1 build from is edited.
+     - ``make signoff``: both MD5s, the record checks of ``catalpa`` and
+       ``catalpa-eco``; the sdc, power and record checks of
+       ``catalpa_1250``
+   * - 23
+     - The grade's limits would stand outside the lock: a configuration
+       that includes only a copy of its own passes the lock check with its
+       limits as its own, and one that also includes the block's locked
+       limits collides on the memory power and binds the clock to the first
+       entry, 833 ps.
+     - high
+     - The grade's limits are locked in their own file (period 0.800 ns and
+       the memory power at 800 ps), which the grade's configuration
+       ``catalpa_1250`` includes in place of the block's.
+     - lock check of ``catalpa_1250``
+   * - 24
+     - Nothing guards the promise that 1.0 and 1.1 rebuild byte for byte.
+       The stage stamps hash the tool settings, the synthesis script and the
+       clock stage, where the grade's levers would go, and every release but
+       1.1 builds in ``build/flow``, so a build of the grade would overwrite
+       the routed DEF that the ECO and the grade's own frozen check start
+       from.
+     - medium
+     - The grade builds in ``build/grade`` from stage scripts of its own
+       (``flow/catalpa_1250``) and reads 1.0's files without editing them,
+       and ``make signoff`` fails unless both MD5s hold.
+     - ``make signoff`` from a clean checkout; the frozen check of
+       ``catalpa_1250`` against 1.0's routed DEF
+   * - 25
+     - The timing budget named one of the two paths that miss at 800 ps,
+       and its first lever reaches neither: the worst path of 1.0 is the
+       multiply-divide's carry-save loop (core 0, ``sum[20]`` to
+       ``sum[51]``, +29.3 ps), which starts and ends in one leaf of the
+       tree, so neither skew nor a shorter tree helps it, and the tree is
+       already SLVT.
+     - medium
+     - Every path group within 33 ps plus the wanted margin at 833 ps is
+       listed with a lever that reaches it (Catalpa block plan, section
+       "Release 1.2: the 1.25 GHz grade"); the carry-save adder takes
+       sizing, SLVT or placement.
+     - run records ``grade-1`` and after: worst paths of each group before
+       and after; setup at SS in the sign-off runs
+   * - 26
+     - The frozen layers do not hold the whole grid: the register files'
+       M7 straps and their via stacks down to M4 are built on the macros,
+       so a register file moved in the grade moves its straps while M8, M9
+       and V8 stay equal and the drop still passes.
+     - low
+     - The 24 macros keep 1.0's places, read from 1.0's routed DEF, and an
+       own check holds the grade's special wiring equal to 1.0's on every
+       layer.
+     - ``make RELEASE=1.2 special``, seen to fail on a layout with one
+       register file moved

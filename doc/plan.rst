@@ -224,3 +224,76 @@ The grid of the last row but one was built. At the heaviest draw that the
 specification names, measured over the steady stream of the workload run,
 the block draws 196.2 mW and the drop is 1.98% on VDD and 2.21% on VSS (run
 ``power-1``), also an estimate.
+
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+Eight blocks at 1.2 GHz take 8 x 1.2 GHz / 16 = 600 Mpps, against the 595.2
+Mpps of 400GbE at 64-byte frames (84 bytes on the wire with preamble and
+gap), a margin of 0.8%. At 1.25 GHz they take 625 Mpps, a margin of 5%.
+Release 1.2 is that grade. It holds release 1.1's RTL, cycle for cycle, and
+is synthesized, placed and routed anew for a period of 800 ps. It drops into
+the slot of the 1.2 GHz part, so the outline, ports, pin positions and
+order, bumps, the 24 macros at their places and the whole power grid are
+those of release 1.0. The floorplan stage reads the macro places, the pin
+channels and the pins from release 1.0's routed DEF and builds the grid with
+the same script, and the grade's special wiring is checked against 1.0's on
+every layer.
+
+The port budgets are the neighbours' figures and keep their values in ps,
+so the block's own share of each port path shrinks by the 33 ps of the
+period:
+
+================================  ==========================================
+Path                              Budget at 800 ps
+================================  ==========================================
+west input to input register      800 - 330 - 25 = 445 ps (478 at 833)
+output register to east port      800 - 420 - 25 = 355 ps (388 at 833)
+north inputs and scan outputs     half the period, 400 ps
+register to register              about 727 ps of logic and wire after a
+                                  flop's clock-to-output and setup
+================================  ==========================================
+
+The east output path of release 1.1 had 139.8 ps of slack, which leaves
+about 107 ps at the new share. The port registers must still arrive within
+5% of the period (40 ps) of the mean arrival at the registers.
+
+Every setup path group whose slack at SS in the release run of 1.1
+(``signoff-7``) was within the 33 ps of the period plus a wanted margin of
+10 ps needs a lever that reaches it. There were 29 endpoints in nine groups:
+
+=======================================================  =====  ======  ==================================================
+Start to end (any core)                                  Ends   Slack   Lever
+=======================================================  =====  ======  ==================================================
+``fetch.lane0_body`` to ``issue.execute_b``              1      28.9    sizing and SLVT on the decode cone; skew at the
+                                                                        capture register
+``muldiv.sum`` to ``muldiv.sum`` (carry-save loop)       6      29.3    sizing, SLVT and placement of the adder; start and
+                                                                        end share a leaf, so skew does not reach it
+``issue.execute_a`` to the stack memory's write data     1      32.8    placement of the driver at the memory's pins
+``fetch.program_memory`` read data to ``lane0_body``     6      34.7    skew: a later capture register, since the memory
+                                                                        clock hangs on the register tree
+``issue.execute_a`` to ``issue.execute_b``               4      35.7    sizing on the forwarding compare
+``muldiv.factor`` to ``muldiv.sum``                      6      36.6    sizing and SLVT, as the carry-save loop
+``issue.execute_b`` to the register file                 3      41.3    sizing, skew at the register file's clock gate
+``issue.execute_control`` to ``fetch.lane1_valid``       1      41.4    sizing of the issue decision
+``fetch.lane0_body`` to ``lookup.lookup_key``            1      42.5    sizing
+=======================================================  =====  ======  ==================================================
+
+Synthesis and timing repair size every cell against the constraints'
+period, so the first lever on all nine is the grade's own constraints at
+800 ps, with the same stage settings as release 1.0. The tree is already
+SLVT (insertion 431 to 465 ps at SS) and its divergent part is derated 5% a
+side, so a shorter tree helps only paths between distant leaves and is not
+a first lever.
+
+Power rises with the access rate. Per macro at one access a cycle of 800
+ps, the specification gives 2.083 mW (256x128), 1.25 mW (256x64), 0.833 mW
+(64x64) and 0.521 mW (32x46). Release 1.1 drew 196.5 mW at 833 ps, 149.9 mW
+of it in the memories and 3.4 mW leakage. With the dynamic part scaled by
+833/800 the grade should draw about 204.5 mW, and the drop on the worst
+rail (VSS, 2.21% in 1.1) scales to about 2.30%, against the limit of 2.4% at
+the measured power. The grid as sized therefore leaves about 8.6 mW (213.1
+mW at 2.4%) for what more SLVT and larger cells add. The grid is not
+changed to meet the drop, so a drop over the limit would stand as a miss.
+These power and drop figures rest on the specification's memory power and
+are estimates.
