@@ -379,11 +379,13 @@ ci:
 	$(MAKE) RELEASE=1.1 route
 	$(MAKE) RELEASE=1.1 equiv NETLIST=$(ECO)/verify/layout/route.v
 	$(MAKE) grade-source
-	signoff run signoff/catalpa_1250.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-grade-function
+	signoff run signoff/catalpa_1250.toml --only design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-grade-function
 	$(MAKE) RELEASE=1.2 route
+	$(MAKE) RELEASE=1.2 check-stage STAGE=place
 	$(MAKE) RELEASE=1.2 check-stage STAGE=route
 	$(MAKE) RELEASE=1.2 special
 	$(MAKE) RELEASE=1.2 equiv NETLIST=$(GRADE)/verify/layout/route.v
+	signoff run signoff/catalpa_1250.toml --early $(GRADE)/flow/results/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-grade-early
 
 # the netlist that a layout stage holds, for the checks below
 LAYOUT_NETLIST := $(VERIFY)/layout/$(if $(TARGETS_DEF),$(basename $(notdir $(TARGETS_DEF))),none).v

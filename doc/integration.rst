@@ -253,3 +253,61 @@ change in any frozen item, and ``make check-views`` passed on the views of
 1.1, with every port's slack in the models within 3.96 ps (SS), 2.91 ps
 (TT) and 2.40 ps (FF) of the routed block. The release table in the README
 says which release is signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz grade of release 1.1: the same function, placed
+and routed anew for a period of 800 ps, to replace the 1.2 GHz part in the
+same slot of the chip. Its views are written by ``make RELEASE=1.2 views``
+into ``build/grade/flow/results/views``, with the same file names as above.
+
+What does not change for chip integration:
+
+* The outline, the ports, the pin positions and their order, and the abstract:
+  the floorplan reads the macro places, pin channels and pins from release
+  1.0's routed DEF, and the grade's sign-off configuration holds the ports,
+  pins, pin order and outline equal to 1.0 (its ``[frozen]`` table). The
+  grade's ``catalpa.lef``, written from its routed block, is byte for byte
+  that of release 1.0.
+* The bump map and the whole power grid. The M8, M9 and V8 layers are frozen
+  in the sign-off configuration, and the project's own check (``make
+  RELEASE=1.2 special``) holds every special wire and via of VDD and VSS on
+  every layer equal to release 1.0's.
+* The port budgets in ps (west input delay 330 ps, east output delay 420
+  ps), the shift clock of 10 ns, the reset and the scan chains' ports.
+
+What changes:
+
+* ``clk`` has a period of 800 ps at SS, with the same uncertainties. The
+  functional constraints of the grade, ``catalpa_func.sdc`` among its views,
+  carry that period, and the block's own share of the port paths is 445 ps
+  west and 355 ps east.
+* The Liberty timing. The cells, their sizes and the tree differ from 1.0,
+  so every arc in the timing models is new. The insertion delay from the
+  clock pins, as the grade's models carry it (rise and fall, at an input
+  transition of 0), is:
+
+  =============  ======  ====================  ====================
+  Clock          Corner  Shortest (ps)         Longest (ps)
+  =============  ======  ====================  ====================
+  ``clk``        SS      362.0 and 378.0       452.2 and 479.4
+  ``clk``        TT      280.6 and 282.5       349.2 and 361.3
+  ``clk``        FF      235.6 and 231.6       292.8 and 296.7
+  ``scan_clk``   SS      346.5 and 359.1       438.0 and 463.1
+  ``scan_clk``   TT      266.0 and 267.0       335.6 and 347.9
+  ``scan_clk``   FF      221.3 and 217.1       279.4 and 284.6
+  =============  ======  ====================  ====================
+
+  That is about 20 to 30 ps more than release 1.0 at SS, so a chip-level
+  tree balanced to 1.0's models must be balanced again.
+* The power. At the heaviest-draw workload, over the same window of the
+  workload run at 800 ps, the block draws 205.4 mW (run ``grade-power-1``),
+  of which the memories take 155.7 mW at the specification's access power
+  for 800 ps. The static drop is 2.10% on VDD and 2.30% on VSS, within the
+  2.4% at the measured power. These figures rest on the memories' assumed
+  power and are estimates.
+
+``make RELEASE=1.2 check-views`` compares the grade's timing models with its
+routed block port by port; every port was within 2.59 ps (SS), 2.48 ps (TT)
+and 2.26 ps (FF).
