@@ -368,7 +368,7 @@ with ``r10_write_pairs`` the no-op pairs with every write of r10 and reads
 the same RTL, as its bound allows 9. With ``r10_write_keeps_frame`` the
 stack store after a write reads 8 (verdict 0x88, 2 errors).
 
-Three faults of the patched logic reach the late tests of the case. None of
+Four faults of the patched logic reach the late tests of the case. None of
 them fails another run of the bench.
 
 ===========================  ====================================  ===========================================
@@ -377,6 +377,9 @@ Fault                        What it breaks                        Errors (run `
 ``partner_valid_past_jump``  a load read ahead past a taken jump   4 in ``jump to no-op`` from cycle 2654,
                              marks its partner valid, which takes  then 6 in the two forms of ``full rate
                              the place of the jump's target        word 255``
+``jump_landing``             the word after a taken jump's odd     4 in ``jump to no-op`` from cycle 2654,
+                             target is never taken whole, so the   and no other form (run ``grade-fn-3``)
+                             load after the no-op is illegal
 ``illegal_flag_unguarded``   the load's illegal flag is also       4 in ``last slot after stores``, cycle
                              written when lane 0 takes the second  7486 on
                              instruction of the word before
@@ -384,12 +387,16 @@ Fault                        What it breaks                        Errors (run `
                              flags, so that store is dropped       8144 on
 ===========================  ====================================  ===========================================
 
-The three, and the two faults of r10, are ``[[fault]]`` entries of
+The four, and the two faults of r10, are ``[[fault]]`` entries of
 ``signoff/catalpa_1250.toml``, beside the nine faults of release 1.1, which
-the grade's configuration plants in its own copy. In ``signoff run signoff/catalpa_1250.toml
---only faults -j 4`` (run ``grade-faults``) each of the five was caught by
-the run ``instructions,then=immediate`` alone, and the clean copy passed
-all twelve runs. The runs ``grade-fn-1`` and ``grade-fn-2`` (design and
+the grade's configuration plants in its own copy. In ``signoff run
+signoff/catalpa_1250.toml --only faults -j 4`` (run ``grade-faults``) each
+of the first five was caught by the run ``instructions,then=immediate``
+alone, and the clean copy passed all twelve runs. ``jump_landing`` was
+added after that run. In a planted copy the bench (run ``grade-fn-3``,
+``--only bench``) failed only the run ``instructions,then=immediate``, with
+four errors, all in ``jump to no-op``. The sign-off runs of the grade plant
+all fifteen. The runs ``grade-fn-1`` and ``grade-fn-2`` (design and
 bench, the second with the patches as they now stand) passed every item.
 
 A monitor on the fetch stage of every core (not part of the bench)
@@ -400,9 +407,10 @@ these reached states that no other test reaches:
 * The jumps onto the no-op, in the cycle after the backward jump, with both
   lanes empty and a load's word read ahead on the memory's output. The
   full-rate program that wraps from word 0 reaches the same state but for
-  the instruction in lane 1's register, as its word 2 holds a load, and the
-  fault above fails it too. No fault of the patched logic was found that
-  fails the jumps alone.
+  the instruction in lane 1's register, as its word 2 holds a load, and
+  ``partner_valid_past_jump`` fails it too. The jumps also land on an odd
+  index, which no other form follows with a load's word, and
+  ``jump_landing``, which acts on that, fails the jumps alone.
 * Slot 511 after stores, where the load sits in lane 1 behind a store that
   issues alone while word 0, itself a load, is on the memory's output.
   Reached by a jump or as the entry, the load is in lane 0 at once, as in
@@ -418,6 +426,13 @@ reached no state of its own: the next packet reads the rewritten word from
 the memory, and its programs pass the fetch states of the well-formed load
 in the first rounds, so no fault of the patched logic that acts on these
 states can fail it alone.
+
+Known weaknesses of the grade's bench: a reader of r10 after a lookup into
+r10 is checked only against the lookup bound of the specification; the
+model makes stores, and not loads, to the stack wait for the end of the
+header copy after a write of r10, and no form of the case puts such a load
+there; the rewritten load has never been seen to fail; and the reset among
+loads fails only through the program after it.
 
 Checks of the netlists and the layout
 -------------------------------------

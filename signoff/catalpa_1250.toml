@@ -127,6 +127,12 @@ fails = "bench"
 needs = ["build/grade/source/tests/cases/map.hex"]
 
 [[fault]]
+name = "jump_landing"
+build = "patch -s -p4 -d build/grade/source < grade/faults/jump_landing.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
 name = "memory_flags_cleared"
 build = "patch -s -p4 -d build/grade/source < grade/faults/memory_flags_cleared.patch"
 fails = "bench"
