@@ -186,13 +186,14 @@ $(RESULTS)/catalpa.gds: $(STAMPS)/gds $(RESULTS)/route.odb
 paths: $(RESULTS)/place.odb
 	$(call run,paths,$(PATHS_RUN))
 
+IMAGE_PREFIX := $(if $(filter 1.2,$(RELEASE)),doc/catalpa_1250,doc/catalpa)
 image: $(RESULTS)/place.odb $(RESULTS)/route.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/place.def IMAGE_PNG=$(REPORTS)/place.png \
 	  openroad -no_init -exit flow/catalpa/image.tcl > $(LOGS)/image.log 2>&1
-	python3 scripts/png_palette.py $(REPORTS)/place.png doc/catalpa_placed.png
+	python3 scripts/png_palette.py $(REPORTS)/place.png $(IMAGE_PREFIX)_placed.png
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/route.def IMAGE_PNG=$(REPORTS)/route.png IMAGE_RESOLUTION=0.45 \
 	  openroad -no_init -exit flow/catalpa/image.tcl >> $(LOGS)/image.log 2>&1
-	python3 scripts/png_palette.py $(REPORTS)/route.png doc/catalpa_routed.png
+	python3 scripts/png_palette.py $(REPORTS)/route.png $(IMAGE_PREFIX)_routed.png
 
 # skew and insertion delay of the tree at both corners
 TREE_STAGE := $(if $(filter 1.1,$(RELEASE)),route,clock)
