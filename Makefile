@@ -301,6 +301,7 @@ def_1.1 := $(ECO)/flow/results/route.def
 .PHONY: signoff views own-checks
 signoff:
 	$(foreach release,$(RELEASES),$(MAKE) RELEASE=$(release) gds views &&) true
+	$(if $(filter 1.2,$(RELEASES)),$(MAKE) grade-source)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=""; \
 	  for release in 1.0 1.1; do \
