@@ -460,6 +460,10 @@ Target                     Checks                                        Bad inp
 ``make check-views``       each timing model against the routed block:   the late clock-to-output arc of
                            worst setup and hold slack at every port      ``m_axis_tdata[17]`` scaled by 1.02 in the
                            within 5 ps at SS, TT and FF                  SS model (off by 15.7 ps)
+``make special``           the grade's special wiring (every wire and    release 1.0's routed DEF with one 64x64
+                           via of VDD and VSS on every layer) equals     register file moved up 3.24 um, through
+                           that of release 1.0                           the grade's floorplan: 3,288 shapes differ
+                                                                         on M1 to M7, none on M8, M9 or V8
 =========================  ============================================  ==========================================
 
 ``make tree`` reports the insertion delay of the registers and memories
@@ -472,4 +476,6 @@ chains ended on flops without a reset; ``scan_out`` has since been gated by
 ``scan_mode``. On run ``route-7`` every check passed, and again in the
 clean-checkout runs ``signoff-4`` and ``signoff-5``, where ``make signoff``
 runs them all after the sign-off command, and in ``signoff-7`` on the
-layouts of both releases.
+layouts of both releases. On the grade's layout (``grade-1``) every check,
+``make special`` among them, passed; the own checks read the functional
+constraints that ``FUNC_SDC`` names, the grade's at 800 ps.

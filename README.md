@@ -2,7 +2,8 @@
 
 `catalpa` is the packet-program engine of a DPU: four dual-issue eBPF
 interpreter cores that share one hash-map lookup engine, built as one flat
-ASAP7 block with 24 SRAM macros for 833 ps (1.2 GHz) at SS, 0.63 V, 100 C.
+ASAP7 block with 24 SRAM macros for 833 ps (1.2 GHz) at SS, 0.63 V, 100 C,
+and as a 1.25 GHz grade (800 ps) in the same outline, pins and grid.
 It takes one 120-byte header every 16 cycles on a 512-bit west stream, runs
 the program that the header names, and sends the rewritten header with its
 verdict out of the east stream exactly 80 cycles after it entered.
@@ -12,7 +13,9 @@ verdict out of the east stream exactly 80 cycles after it entered.
 The picture shows the placed block of run `route-7`: from west to east the
 ingress, cores 0 and 2 with their memory columns, the map engine's four
 key-over-value columns, cores 1 and 3, and the egress. `doc/catalpa_routed.png`
-shows the routed block.
+shows the routed block, and `doc/catalpa_1250_placed.png` and
+`doc/catalpa_1250_routed.png` the grade's (run `grade-1`), whose memories
+and pins stand where 1.0's do.
 
 ## Status
 
@@ -20,8 +23,9 @@ shows the routed block.
 |---|---|---|---|
 | 1.0 | `14929be` | `signoff-5`: SIGNOFF PASS under the release bars, every own check passed; repeated in `signoff-7` | first release |
 | 1.1 | `9840512` | `signoff-7`: SIGNOFF PASS under the release bars for both releases, every own check passed | the 64-bit immediate load (opcode 0x18) as a functional ECO on the routed database of 1.0 |
+| 1.2 | not yet released | `grade-2`: SIGNOFF PASS (30 passed, without the release bars); the release run `signoff-8` of all three releases from a clean checkout of `e2392cf` has not reported | the 1.25 GHz grade: 1.1's RTL synthesized, placed and routed anew at 800 ps in 1.0's outline, pins, macro places and grid |
 
-Both releases are signed off. `make signoff`, run once from a clean
+Releases 1.0 and 1.1 are signed off. `make signoff`, run once from a clean
 checkout of commit `9840512` with an empty build folder and an empty HOME
 (run `signoff-7`, `runs/signoff-7.rst`), rebuilt release 1.0 and the ECO
 of release 1.1 from the committed files and ended
@@ -55,31 +59,50 @@ removes, resizes or moves none. The bench's immediate case and the twelve
 runs of 1.0 pass on the patched RTL and on both netlists, and nine faults
 planted in the patched logic are each caught.
 
+Release 1.2 is the 1.25 GHz grade of the same block: release 1.1's RTL,
+unchanged, with its own constraints at 800 ps (`constraints/catalpa_1250_*`)
+and its own stage scripts (`flow/catalpa_1250`), built by
+`make RELEASE=1.2 gds views` in `build/grade` from the patched sources of
+1.1. Its floorplan reads the outline, the 24 macro places, the pin channels
+and the 1,065 pins from release 1.0's routed DEF and builds 1.0's grid and
+bumps with 1.0's scripts. Its stage settings are those of 1.0 (`runs/grade-1.rst`):
+synthesis and repair at the new period met every path group. Its sign-off
+configuration `signoff/catalpa_1250.toml` includes the grade's locked
+limits and holds ports, pins, pin order, outline and the M8, M9 and V8
+layers equal to 1.0, and `make RELEASE=1.2 special` holds every other
+special wire and via equal to 1.0's. Its first whole sign-off run
+(`grade-2`, on the build of commit `becfe71`, whose routed DEF the
+release commit rebuilds byte for byte) ended `SIGNOFF PASS catalpa_1250: 30
+passed` and wrote the record row; every own check of the grade passed on
+the same build. The grade is not released until the one clean-checkout
+`make signoff` of all three releases (`signoff-8`) has passed. The
+routed DEFs of 1.0 and 1.1 keep their MD5s beside the grade's build.
+
 The RTL of 1.0 is frozen at commit `1385f88`. The outline for the frozen
 netlist (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
 328.32 x 166.32 um, 2:1 west to east, which the scanned netlist fills to
 62.1% (cells, taps and macros over the core).
 
-| Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-7`) |
-|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 833 ps, setup uncertainty 25 ps, hold 10 ps | func: setup +29.3 ps at SS, hold +1.7 ps at FF; shift: setup +2,884 ps, hold +1.7 ps at FF | func: setup +28.9 ps at SS, hold +1.5 ps at FF; shift: setup +2,882 ps, hold +1.5 ps at FF |
-| latency west to east | exactly 80 cycles | 80 to 80 | 80 to 80 |
-| header interval | 16 cycles | 16 | 16 |
-| first-bucket hit | within 10 cycles of leaving the core | 6 cycles by the map's latency assertion; 8 cycles from lookup to dependent issue, bound 12 (bench `test=lookup`) | the same bench run passes; the map is not changed |
-| static IR drop | 3% per rail at 1.25 times the peak-workload power, 2.4% at the measured power | 1.98% VDD, 2.21% VSS at 196.2 mW over the steady stream of the heaviest-draw workload (2.48% and 2.76% scaled to 1.25 times; `power-1`) | 1.98% VDD, 2.21% VSS at 196.5 mW over the same window |
-| port registers | within 5% of the period (41.7 ps) of the mean arrival | 10.6 ps at SS | 10.6 ps at SS |
-| port buffers | a buffer at each port that switches | 0 ports without | 0 ports without |
-| SLVT share | at most 35% of cells | 18.5% of routed cells | 18.6% of routed cells |
-| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | 62.1% on the floorplan of 1.0, 65.1% routed |
-| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | unchanged (frozen) |
-| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | the same; M8, M9 and V8 unchanged (frozen) |
-| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows in the run; about 393 with twelve more draws, `drc-2`) | 0 and 0 (DRC on the same 113 windows) |
-| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | pass; routed ECO netlist equal to the patched RTL and to its resynthesized netlist |
-| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | the same chains; shift simulation passes |
-| size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | 94,388 synthesized (patched RTL), 112,164 routed |
-| coverage | 90% of lines and branches | 100% and 99.5% | 100% and 99.5% |
-| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | 90% and 90% (seed 1, no mutant drawn in the patched logic); 9 of 9 planted faults caught |
-| ECO goals | cells added at most 1,002, nets rerouted at most 2,954 | not an ECO | 501 and 1,477; none removed, resized or moved |
+| Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-7`) | 1.2 (`grade-2`) |
+|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 833 ps (1.2 at 800 ps), setup uncertainty 25 ps, hold 10 ps | func: setup +29.3 ps at SS, hold +1.7 ps at FF; shift: setup +2,884 ps, hold +1.7 ps at FF | func: setup +28.9 ps at SS, hold +1.5 ps at FF; shift: setup +2,882 ps, hold +1.5 ps at FF | at 800 ps, func: setup +18.5 ps at SS, hold +1.3 ps at FF; shift: setup +2,900 ps, hold +1.3 ps at FF |
+| latency west to east | exactly 80 cycles | 80 to 80 | 80 to 80 | 80 to 80, at 800 ps |
+| header interval | 16 cycles | 16 | 16 | 16 |
+| first-bucket hit | within 10 cycles of leaving the core | 6 cycles by the map's latency assertion; 8 cycles from lookup to dependent issue, bound 12 (bench `test=lookup`) | the same bench run passes; the map is not changed | the same bench run passes at 800 ps |
+| static IR drop | 3% per rail at 1.25 times the peak-workload power, 2.4% at the measured power | 1.98% VDD, 2.21% VSS at 196.2 mW over the steady stream of the heaviest-draw workload (2.48% and 2.76% scaled to 1.25 times; `power-1`) | 1.98% VDD, 2.21% VSS at 196.5 mW over the same window | 2.10% VDD, 2.30% VSS at 205.4 mW over the same window at 800 ps, with the memory power at 800 ps |
+| port registers | within 5% of the period (41.7 ps; 40 ps at 800 ps) of the mean arrival | 10.6 ps at SS | 10.6 ps at SS | 23.5 ps at SS, 20.4 at TT, 18.8 at FF |
+| port buffers | a buffer at each port that switches | 0 ports without | 0 ports without | 0 ports without |
+| SLVT share | at most 35% of cells | 18.5% of routed cells | 18.6% of routed cells | 22.7% of routed cells |
+| utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | 62.1% on the floorplan of 1.0, 65.1% routed | the outline of 1.0; 64.3% placed, 66% routed |
+| outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | unchanged (frozen) | unchanged (frozen) |
+| signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | the same; M8, M9 and V8 unchanged (frozen) | the same; M8, M9 and V8 unchanged (frozen), every other special wire equal to 1.0's |
+| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows in the run; about 393 with twelve more draws, `drc-2`) | 0 and 0 (DRC on the same 113 windows) | 0 and 0 (DRC on 113 windows in the run; about 247 with two more draws, `drc-3`) |
+| LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | pass; routed ECO netlist equal to the patched RTL and to its resynthesized netlist | pass; routed netlist equal to 1.1's RTL |
+| scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | the same chains; shift simulation passes | 22,346 scan flops in 16 chains of 1,396 or 1,397, stitched anew; shift simulation passes |
+| size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | 94,388 synthesized (patched RTL), 112,164 routed | 94,532 synthesized, 114,038 routed |
+| coverage | 90% of lines and branches | 100% and 99.5% | 100% and 99.5% | 100% and 99.5% |
+| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | 90% and 90% (seed 1, no mutant drawn in the patched logic); 9 of 9 planted faults caught | 90% and 90% (seed 1); 14 of 14 planted faults caught, a 15th added after the run |
+| ECO goals | cells added at most 1,002, nets rerouted at most 2,954 | not an ECO | 501 and 1,477; none removed, resized or moved | not an ECO |
 
 The memories' Liberty has a typical view only, and their power is the
 specification's figure on top of Liberty's, so the memory paths, the power
@@ -119,30 +142,43 @@ chain, the equivalence proof of the routed netlist against the RTL and the
 sign-off command's early check on the placed DEF. For release 1.1 it then
 runs the bench on the patched sources, the ECO stage through detailed
 routing, and the equivalence proof of the routed ECO netlist against the
-patched RTL. `.ci/run` took 1,239 s (21 minutes) from a fresh clone of
-commit `a613e9f` with an empty HOME and an empty build folder, on a
-machine with nothing else running (run `ci-3`), within the aim of 30
-minutes; its routed DEFs of both releases were byte-identical to those of
-the release run `signoff-7`.
+patched RTL. For release 1.2 it runs the grade's bench and coverage at 800
+ps, the grade's flow through detailed routing, the flow's rules on its
+placed and routed databases, the check of its special wiring against 1.0's,
+the equivalence proof of its routed netlist against 1.1's RTL and the early
+check on its placed DEF. `.ci/run` took 2,468 s (41 minutes) from a fresh
+clone of commit `4ccb176` with an empty HOME and an empty build folder
+(run `ci-4`), while a whole sign-off run and two DRC draws shared the
+machine, and the flow's stages ran about twice as long as alone; the run
+before the grade was added took 1,239 s alone (`ci-3`). Its routed DEFs of
+1.0 and 1.1 kept their MD5s, and the grade's equalled that of the build
+that `grade-2` signed off. On a machine with nothing else running it
+is expected near the aim of 30 minutes, which has not been measured.
 
-`make signoff` builds both releases from the committed files to the GDS
-and the hand-off views, checks that the routed DEF of 1.0 keeps its MD5,
-runs the whole sign-off of each under the release bars
-(`signoff/catalpa.toml` and `signoff/catalpa_eco.toml` with `--release`,
-which fails on any pending item) one after the other, with the project's
-own checks on each routed block (`make RELEASE=... own-checks`) beside the
-first, and fails unless both sign-off runs end SIGNOFF PASS and every
-check passes. It took 125 minutes from a clean checkout on a machine with
-nothing else running (`signoff-7`): both builds 5 minutes, the sign-off of
-1.0 55 and that of 1.1 64, with the own checks inside the first. Each
-sign-off run holds up to about 20 GB, so two side by side with the own
-checks ran out of the machine's 48 GB (`signoff-6`).
+`make signoff` builds the three releases from the committed files to the
+GDS and the hand-off views, checks that the routed DEFs of 1.0 and 1.1
+keep their MD5s (93a62ac236751af7c7587611cc1260b7 and
+d1e4e5842bee197adc6c9f41d7d408d9), runs the whole sign-off of each under
+the release bars (`signoff/catalpa.toml`, `signoff/catalpa_eco.toml` and
+`signoff/catalpa_1250.toml` with `--release`, which fails on any pending
+item) one after the other, with the project's own checks on each routed
+block (`make RELEASE=... own-checks`) beside them, and fails unless every
+sign-off run ends SIGNOFF PASS and every check passes. `RELEASES=...` picks
+some of the releases. For the two releases before the grade it took 125
+minutes from a clean checkout on a machine with nothing else running
+(`signoff-7`): both builds 5 minutes, the sign-off of 1.0 55 and that of
+1.1 64, with the own checks inside the first. The grade's sign-off run took
+83 minutes on a shared machine (`grade-2`). Each sign-off run holds up
+to about 20 GB, so two side by side with the own checks ran out of the
+machine's 48 GB (`signoff-6`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
 `views` (timing models of both modes at SS, TT and FF, abstract, netlists
 for timing and LVS, constraints, parasitics of each corner and GDS under
 `build/flow/results/views`), `check-views`, `check`, `check-stage`,
-`targets`, `equiv`, `xcheck`, `scanshift`, `tree`, `image`. Every result goes
+`targets`, `equiv`, `xcheck`, `scanshift`, `tree`, `image`, and for the
+grade `special`. `RELEASE=1.1` or `RELEASE=1.2` gives the targets of those
+releases, in `build/eco` and `build/grade`. Every result goes
 under `build/`, which may be a link to a cache folder. A stage is redone
 when the content of its inputs changes; at a fixed thread count the flow
 gives the same DEF from a fresh checkout.
@@ -154,37 +190,48 @@ Python 3, with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items
 
-Nothing is pending against the limits for either release. What the bench
-of release 1.1 does not yet test is listed in `doc/verification.rst`:
+Release 1.2 is not released: its release run, one `make signoff` of all
+three releases from a clean checkout (`signoff-8`, commit `e2392cf`), has
+not reported, so its row in the table above names no release commit.
+Nothing is pending against the limits for any release, and
+`signoff/pending` is empty.
 
-- The no-op's cost after a write of R10 is checked only as a bound, since
-  the specification does not say how long a result for R10 stays
-  outstanding.
-- The tests that come late in the immediate case (jumps onto the loader's
-  no-op, a load at slot 511, a program write over a load, reset while
-  loads run) have not been seen to fail on a bad input.
-- The seed-1 draw of mutants holds none on a patched line; the nine
-  planted faults stand in for mutants of the patched logic.
+What the bench of releases 1.1 and 1.2 does not yet test is listed in
+`doc/verification.rst`:
+
+- A program write over a load's word (the rewritten load) has never been
+  seen to fail: the patched logic keeps no state across packets, and no
+  fault of it was found that this test alone catches.
+- Reset while every core runs loads fails only through the first program
+  after it; the patched logic keeps nothing across reset.
+- A reader of R10 after a lookup into R10 is checked only against the
+  lookup bound of the specification, and the model makes only stores, not
+  loads, to the stack wait for the header copy after a write of R10.
+- The seed-1 draw of mutants holds none on a patched line; the planted
+  faults (nine of 1.1, fifteen in the grade's configuration) stand in for
+  mutants of the patched logic.
 - The sign-off command's bench takes twelve runs at most, all used by 1.0,
   so the immediate case plays after the instruction case in one run
   (`+test=instructions +then=immediate`).
 
-What is left unchecked or rests on estimates, for both releases:
+What is left unchecked or rests on estimates:
 
 - The DRC deck of the sign-off command ran on 113 of the die's 561 windows
-  in the release run, and on about 393 with twelve more draws, all clean
-  (`drc-2`). The draws favour windows with cells: of the 168 windows never
-  drawn, 142 lie wholly or mostly over the memories, where only the wires
-  above them are drawn, and 26 mostly outside them. The deck has not
-  checked those 168 windows. The further draws of `drc-2` ran on the
-  layout of 1.0; on that of 1.1 the deck checked only the 113 windows of
-  its release run.
+  in each release run. On 1.0's layout twelve more draws brought it to
+  about 393 (`drc-2`); on the grade's, two more draws brought it to about
+  247 (`drc-3`); on 1.1's only the release run's 113 were checked. The
+  draws favour windows with cells, and the windows over the memories hold
+  only the wires above them.
 - The memories' Liberty views carry internal power, and sign-off adds the
   specification's access power to it, so the memories draw 149.9 mW of the
-  block's 196.2 mW. The specification says that the memory models carry no
-  power; the grid was sized for the sum.
+  block's 196.2 mW at 833 ps and 155.7 mW of 205.4 mW in the grade. The
+  specification says that the memory models carry no power; the grid was
+  sized for the sum, and the drop figures are estimates.
 - The timing models cannot carry the bound on `rst_n`, which ignores clock
   latency, so `make check-views` shows its setup without judging it, and
   the integration notes give its own delay.
+- The grade's clock tree is about 39 ps longer than 1.0's at SS with the
+  same tree settings (`grade-1`); its cause was not looked for, since no
+  path group bound on it.
 - The surviving mutants and the known gaps of the bench are listed in
   `doc/verification.rst`.
