@@ -281,7 +281,12 @@ Start to end (any core)                                  Ends   Slack   Lever
 
 Synthesis and timing repair size every cell against the constraints'
 period, so the first lever on all nine is the grade's own constraints at
-800 ps, with the same stage settings as release 1.0. The tree is already
+800 ps, with the same stage settings as release 1.0. The grade's stage
+scripts in ``flow/catalpa_1250`` start as copies of 1.0's placement, tree,
+routing and view scripts, and differ only where the grade must (the pins
+stay where 1.0 placed them, and the views read the grade's constraints), so
+that a lever of the grade never edits a file that release 1.0 or 1.1 builds
+from. The tree is already
 SLVT (insertion 431 to 465 ps at SS) and its divergent part is derated 5% a
 side, so a shorter tree helps only paths between distant leaves and is not
 a first lever.
