@@ -71,8 +71,8 @@ configuration `signoff/catalpa_1250.toml` includes the grade's locked
 limits and holds ports, pins, pin order, outline and the M8, M9 and V8
 layers equal to 1.0, and `make RELEASE=1.2 special` holds every other
 special wire and via equal to 1.0's. Its first whole sign-off run
-(`grade-2`, on the build of commit `becfe71`, whose routed DEF the
-release commit rebuilds byte for byte) ended `SIGNOFF PASS catalpa_1250: 30
+(`grade-2`, on the build of commit `becfe71`, whose routed DEF CI
+rebuilt byte for byte from commit `4ccb176` in `ci-4`) ended `SIGNOFF PASS catalpa_1250: 30
 passed` and wrote the record row; every own check of the grade passed on
 the same build. The grade is not released until the one clean-checkout
 `make signoff` of all three releases (`signoff-8`) has passed. The
