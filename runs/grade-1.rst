@@ -70,8 +70,12 @@ The tree (``make RELEASE=1.2 tree``) is about 39 ps longer than 1.0's at
 SS. Registers see 468.6 to 501.7 ps (mean 482.5; 1.0: 431.3 to 465.2, mean
 443.8) and the memories 428.3 to 487.9 ps. At FF the registers see 292.1 to
 325.5 ps. The port registers lie within 10.5 ps of the mean arrival at SS,
-against a limit of 40 ps. The longer tree did not bind any group above, so
-its cause was not looked for in this run.
+against a limit of 40 ps. The tree builder's log shows where the length
+comes from: with the same arguments it built 2,400 buffers in up to 15
+levels, against 2,233 in up to 13 for 1.0, and 181 of the grade's buffers
+drive one to three sinks (40 in 1.0), which the builder adds to balance
+branches. Why the grade's placement needs that balance was not traced, as
+the longer tree did not bind any group above.
 
 The special wiring of the routed block equals that of release 1.0 on every
 layer (``make RELEASE=1.2 special``: 218,932 shapes, 0 differ), and the own

@@ -231,7 +231,8 @@ What is left unchecked or rests on estimates:
   latency, so `make check-views` shows its setup without judging it, and
   the integration notes give its own delay.
 - The grade's clock tree is about 39 ps longer than 1.0's at SS with the
-  same tree settings (`grade-1`); its cause was not looked for, since no
-  path group bound on it.
+  same tree settings, two levels deeper with more balancing buffers
+  (`grade-1`); why its placement needs them was not traced, since no path
+  group bound on it.
 - The surviving mutants and the known gaps of the bench are listed in
   `doc/verification.rst`.
