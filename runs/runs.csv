@@ -29,5 +29,5 @@ ci-3,2026-12-22,a613e9f,.ci/run in a fresh clone with an empty HOME (with the be
 grade-1,2026-12-23,becfe71,release 1.2 routed and GDS; sign-off slack electrical power ir,18.5 (func SS),0,1.3 (func FF),,0 (router),34448,1.25 GHz grade with 1.0's stage settings at 800 ps: slack 42 of 42 and electrical 13 of 13 passed; 205.4 mW; drop 2.10% VDD and 2.30% VSS (estimate); special wiring equal to 1.0's
 grade-fn-3,2026-12-23,working tree after 3e23e8e,bench of the grade with the fault jump_landing planted,,,,,,,bench failed only the run instructions then=immediate: 4 errors all in jump to no-op; every other run passed
 grade-2,2026-12-23,4ccb176 (build of becfe71),whole sign-off of release 1.2 with --record (without the release bars),18.5 (func SS),0,1.3 (func FF),,0 (drc on 113 of 561 windows),17801,SIGNOFF PASS catalpa_1250: 30 passed; record N/A as it wrote the 18 figures of the catalpa_1250 row of runs/signoff.csv; 205.4 mW; frozen 0 changes; 14 faults caught
-drc-3,2026-12-23,build of becfe71,sign-off drc with seeds 2 and 3 on the grade's routed block,,,,,0 (113 and 111 windows; about 247 of 561 with the draw of grade-2),,no violation in either draw
+drc-3,2026-12-23,build of becfe71,sign-off drc with seeds 2 to 7 on the grade's routed block,,,,,0 (111 to 113 windows each; about 351 of 561 with the draw of grade-2),,no violation in any draw
 ci-4,2026-12-23,4ccb176,.ci/run in a fresh clone with an empty HOME (with the grade's bench route checks equivalence and early check),,,,,,,passed in 2468 s while grade-2 and two DRC draws shared the machine; route.def of 1.0 and 1.1 kept their MD5s; the grade's equal to that of grade-1

@@ -96,7 +96,7 @@ netlist (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
 | utilization at RTL freeze | 62% | 62.1% on the floorplan, 65.0% routed | 62.1% on the floorplan of 1.0, 65.1% routed | the outline of 1.0; 64.3% placed, 66% routed |
 | outline | 2:1, west to east | core 324.00 x 162.00 um, die 328.32 x 166.32 um (54,606 um2, goal 54,600 to 54,610) | unchanged (frozen) | unchanged (frozen) |
 | signal layers | M1 to M7; M8 and M9 for power | signals on M2 to M7, none on M8 or M9 | the same; M8, M9 and V8 unchanged (frozen) | the same; M8, M9 and V8 unchanged (frozen), every other special wire equal to 1.0's |
-| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows in the run; about 393 with twelve more draws, `drc-2`) | 0 and 0 (DRC on the same 113 windows) | 0 and 0 (DRC on 113 windows in the run; about 247 with two more draws, `drc-3`) |
+| router and DRC violations | none | 0 and 0 (DRC on 113 of 561 windows in the run; about 393 with twelve more draws, `drc-2`) | 0 and 0 (DRC on the same 113 windows) | 0 and 0 (DRC on 113 windows in the run; about 351 with six more draws, `drc-3`) |
 | LVS, equivalence | clean | pass (the kit has no LVS deck, so wiring was traced to the cells' pins); routed netlist equal to the RTL | pass; routed ECO netlist equal to the patched RTL and to its resynthesized netlist | pass; routed netlist equal to 1.1's RTL |
 | scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | the same chains; shift simulation passes | 22,346 scan flops in 16 chains of 1,396 or 1,397, stitched anew; shift simulation passes |
 | size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | 94,388 synthesized (patched RTL), 112,164 routed | 94,532 synthesized, 114,038 routed |
@@ -218,8 +218,8 @@ What is left unchecked or rests on estimates:
 
 - The DRC deck of the sign-off command ran on 113 of the die's 561 windows
   in each release run. On 1.0's layout twelve more draws brought it to
-  about 393 (`drc-2`); on the grade's, two more draws brought it to about
-  247 (`drc-3`); on 1.1's only the release run's 113 were checked. The
+  about 393 (`drc-2`); on the grade's, six more draws brought it to about
+  351 (`drc-3`); on 1.1's only the release run's 113 were checked. The
   draws favour windows with cells, and the windows over the memories hold
   only the wires above them.
 - The memories' Liberty views carry internal power, and sign-off adds the
