@@ -310,4 +310,8 @@ What changes:
 
 ``make RELEASE=1.2 check-views`` compares the grade's timing models with its
 routed block port by port; every port was within 2.59 ps (SS), 2.48 ps (TT)
-and 2.26 ps (FF).
+and 2.26 ps (FF). The grade was signed off by run ``signoff-8`` at 800 ps:
+setup +18.5 ps at SS (the multiply-divide's partial product into its
+carry-save sum), hold +1.3 ps at FF (the map's write register into a key
+memory's write data), east outputs +84.6 ps and west inputs +63.7 ps at SS,
+and the port registers within 23.5 ps of their mean arrival (limit 40 ps).

@@ -23,18 +23,21 @@ and pins stand where 1.0's do.
 |---|---|---|---|
 | 1.0 | `14929be` | `signoff-5`: SIGNOFF PASS under the release bars, every own check passed; repeated in `signoff-7` | first release |
 | 1.1 | `9840512` | `signoff-7`: SIGNOFF PASS under the release bars for both releases, every own check passed | the 64-bit immediate load (opcode 0x18) as a functional ECO on the routed database of 1.0 |
-| 1.2 | not yet released | `grade-2`: SIGNOFF PASS (30 passed, without the release bars); the release run `signoff-8` of all three releases from a clean checkout of `e2392cf` has not reported | the 1.25 GHz grade: 1.1's RTL synthesized, placed and routed anew at 800 ps in 1.0's outline, pins, macro places and grid |
+| 1.2 | `e2392cf` | `signoff-8`: SIGNOFF PASS under the release bars for all three releases, every own check passed | the 1.25 GHz grade: 1.1's RTL synthesized, placed and routed anew at 800 ps in 1.0's outline, pins, macro places and grid |
 
-Releases 1.0 and 1.1 are signed off. `make signoff`, run once from a clean
-checkout of commit `9840512` with an empty build folder and an empty HOME
-(run `signoff-7`, `runs/signoff-7.rst`), rebuilt release 1.0 and the ECO
-of release 1.1 from the committed files and ended
+All three releases are signed off. `make signoff`, run once from a clean
+checkout of commit `e2392cf` with an empty build folder and an empty HOME
+(run `signoff-8`, `runs/signoff-8.rst`), rebuilt release 1.0, the ECO of
+release 1.1 and the grade from the committed files and ended
 
     PASS release 1.0 routed DEF: MD5 93a62ac236751af7c7587611cc1260b7
+    PASS release 1.1 routed DEF: MD5 d1e4e5842bee197adc6c9f41d7d408d9
     own checks of release 1.0: every check passed
     own checks of release 1.1: every check passed
+    own checks of release 1.2: every check passed
     SIGNOFF PASS catalpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS catalpa-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS catalpa_1250: 31 passed; not applicable: antenna, rebuilt, levels
     make signoff: every step passed
 
 The sign-off command ran under its release bars, in both modes at SS, TT
@@ -42,9 +45,12 @@ and FF, with nothing pending (`signoff/pending` is empty). The project's
 own checks (the flow's rules on the routed database, floorplan and scan
 rules, layout targets, the shift through every chain, the four-state
 check, the equivalence of the routed netlist, the tree report and the
-check of the timing models) passed on both layouts. Release 1.0 was first
-signed off in `signoff-5` from commit `14929be`; the 20 figures that its
-record holds came out in `signoff-7` as in `signoff-5`. The repository holds no
+check of the timing models, and for the grade the check of its special
+wiring against 1.0's) passed on the three layouts. Release 1.0 was first
+signed off in `signoff-5` from commit `14929be` and release 1.1 in
+`signoff-7` from `9840512`; the record checks of both passed in
+`signoff-8` (20 of 20 each), and the figures in the table below are those
+of their first release runs, which `signoff-8` repeated. The repository holds no
 tag; releases are named by commit in the table above.
 
 Release 1.1 is built from patches in `eco/` to a copy of the frozen RTL,
@@ -70,20 +76,18 @@ synthesis and repair at the new period met every path group. Its sign-off
 configuration `signoff/catalpa_1250.toml` includes the grade's locked
 limits and holds ports, pins, pin order, outline and the M8, M9 and V8
 layers equal to 1.0, and `make RELEASE=1.2 special` holds every other
-special wire and via equal to 1.0's. Its first whole sign-off run
-(`grade-2`, on the build of commit `becfe71`, whose routed DEF CI
-rebuilt byte for byte from commit `4ccb176` in `ci-4`) ended `SIGNOFF PASS catalpa_1250: 30
-passed` and wrote the record row; every own check of the grade passed on
-the same build. The grade is not released until the one clean-checkout
-`make signoff` of all three releases (`signoff-8`) has passed. The
-routed DEFs of 1.0 and 1.1 keep their MD5s beside the grade's build.
+special wire and via equal to 1.0's. Its first whole sign-off run (`grade-2`, with `--record`) wrote the
+record row, and the release run `signoff-8` rebuilt the same routed DEF
+(MD5 23c9469269694bde59b7d30cc391771f), and its record check passed (20 of 20).
+Fifteen planted faults (nine of 1.1 and six for the grade's bench) are each
+caught.
 
 The RTL of 1.0 is frozen at commit `1385f88`. The outline for the frozen
 netlist (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
 328.32 x 166.32 um, 2:1 west to east, which the scanned netlist fills to
 62.1% (cells, taps and macros over the core).
 
-| Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-7`) | 1.2 (`grade-2`) |
+| Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-7`) | 1.2 (`signoff-8`) |
 |---|---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 833 ps (1.2 at 800 ps), setup uncertainty 25 ps, hold 10 ps | func: setup +29.3 ps at SS, hold +1.7 ps at FF; shift: setup +2,884 ps, hold +1.7 ps at FF | func: setup +28.9 ps at SS, hold +1.5 ps at FF; shift: setup +2,882 ps, hold +1.5 ps at FF | at 800 ps, func: setup +18.5 ps at SS, hold +1.3 ps at FF; shift: setup +2,900 ps, hold +1.3 ps at FF |
 | latency west to east | exactly 80 cycles | 80 to 80 | 80 to 80 | 80 to 80, at 800 ps |
@@ -101,7 +105,7 @@ netlist (commit `a37ac07`) is a core of 324.00 x 162.00 um in a die of
 | scan | full scan, 16 chains | 22,346 scan flops in 16 chains of 1,396 or 1,397; shift simulation passes | the same chains; shift simulation passes | 22,346 scan flops in 16 chains of 1,396 or 1,397, stitched anew; shift simulation passes |
 | size | about 80,000 placed cells | 93,759 synthesized cells, 111,663 placed, and 24 macros | 94,388 synthesized (patched RTL), 112,164 routed | 94,532 synthesized, 114,038 routed |
 | coverage | 90% of lines and branches | 100% and 99.5% | 100% and 99.5% | 100% and 99.5% |
-| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | 90% and 90% (seed 1, no mutant drawn in the patched logic); 9 of 9 planted faults caught | 90% and 90% (seed 1); 14 of 14 planted faults caught, a 15th added after the run |
+| mutants | caught, with survivors explained | 90% over all modules and in control (seed 1) | 90% and 90% (seed 1, no mutant drawn in the patched logic); 9 of 9 planted faults caught | 90% and 90% (seed 1); 15 of 15 planted faults caught |
 | ECO goals | cells added at most 1,002, nets rerouted at most 2,954 | not an ECO | 501 and 1,477; none removed, resized or moved | not an ECO |
 
 The memories' Liberty has a typical view only, and their power is the
@@ -167,8 +171,10 @@ sign-off run ends SIGNOFF PASS and every check passes. `RELEASES=...` picks
 some of the releases. For the two releases before the grade it took 125
 minutes from a clean checkout on a machine with nothing else running
 (`signoff-7`): both builds 5 minutes, the sign-off of 1.0 55 and that of
-1.1 64, with the own checks inside the first. The grade's sign-off run took
-83 minutes on a shared machine (`grade-2`). Each sign-off run holds up
+1.1 64, with the own checks inside the first. For the three releases it
+took 213 minutes (`signoff-8`): the three builds 14 minutes, the sign-off
+of 1.0 69 (beside four DRC draws), of 1.1 64 and of 1.2 65, with the own
+checks of all three inside the first two. Each sign-off run holds up
 to about 20 GB, so two side by side with the own checks ran out of the
 machine's 48 GB (`signoff-6`).
 
@@ -190,9 +196,6 @@ Python 3, with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items
 
-Release 1.2 is not released: its release run, one `make signoff` of all
-three releases from a clean checkout (`signoff-8`, commit `e2392cf`), has
-not reported, so its row in the table above names no release commit.
 Nothing is pending against the limits for any release, and
 `signoff/pending` is empty.
 
