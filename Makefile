@@ -38,11 +38,13 @@ endif
 ifeq ($(RELEASE),1.2)
 SDC := constraints/catalpa_1250_func.sdc
 LAYOUT_SDC := constraints/catalpa_1250_layout.sdc
-export SDC_FILE := $(LAYOUT_SDC)
 else
 SDC := constraints/catalpa_func.sdc
 LAYOUT_SDC := constraints/catalpa_layout.sdc
 endif
+# every release exports its own, because the grade builds release 1.0 in a sub-make that would
+# otherwise inherit the grade's
+export SDC_FILE := $(LAYOUT_SDC)
 SETUP := flow/catalpa/setup.tcl flow/lib/stage.tcl $(SDC) constraints/catalpa_layout.sdc
 FLOORPLAN := flow/catalpa/floorplan.tcl flow/catalpa/macros.tcl flow/catalpa/pins.tcl flow/catalpa/pdn.tcl flow/catalpa/bumps.tcl \
   flow/catalpa/scan_swap.tcl
