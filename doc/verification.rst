@@ -325,12 +325,14 @@ Patch                  Change
                        through an unwritten r10, and three model tests of the
                        rule for r10
 ``cases.patch``        the immediate case checks the cycle after a write of r10
-                       exactly, in nine forms that replace the one bound
+                       exactly, in nine forms that replace the one bound; the
+                       cases ``late_results`` and ``short_resets`` (below)
 =====================  ==========================================================
 
 The patched model runs 33 tests, all passing, and the patched generator
 writes every case file of 1.0 unchanged. The design file runs the twelve
-runs of 1.1 at 800 ps.
+runs of 1.1 at 800 ps, two of them with a second case:
+``+test=overrun +then=late_results`` and ``+test=reset +then=short_resets``.
 
 The rule for results of r10 is given in the interface specification,
 section "Program loader". The immediate case checks it on every core with
@@ -433,6 +435,81 @@ model makes stores, and not loads, to the stack wait for the end of the
 header copy after a write of r10, and no form of the case puts such a load
 there; the rewritten load has never been seen to fail; and the reset among
 loads fails only through the program after it.
+
+Late results and short resets
+-----------------------------
+
+Two cases of the grade check the outcomes "lookup or divide in flight at
+budget end" and "reset in mid-traffic" where the earlier runs did not
+reach them. Each plays after a case of its subject, since the sign-off
+command takes twelve runs at most: a design file with the two as runs of
+their own failed the design check with "14 runs (at most 12)".
+
+``late_results`` sends headers at the full rate, every core alternating a
+leader and a follower, first in rounds of four of each and then with cores
+0 and 1 a round behind cores 2 and 3 (64 rounds, 128 followers). A
+leader ends with lookups out in the map engine, each key in no bucket so
+that it probes twice:
+
+* ``exit 38 lookup first``: header loads into r2 and r3 in cycles 7 and 8,
+  38 words of independent moves, five words ``{lookup rN, r3 ; mov r8, N}``
+  for N of 2 and 4 to 7, and exit in cycle 53;
+* ``exit 42 lookup second``: the same with 42 words of moves and the move
+  first in each lookup word, exit in cycle 57, which the model's late
+  bound puts at 59;
+* ``overrun 43`` to ``overrun 46``: 43 to 46 words of moves and seven
+  lookup words, running into the end of the budget.
+
+A follower pairs ``mov r8, 1`` with ``ktime`` in its first word, and the
+pairing rule issues both in cycle 7, so word 1 holds 7; in its second form
+two more words of moves pair and a second ``ktime`` reads 10 into word 2.
+A result of the leader that reached the core in those cycles would keep
+the move from pairing and show as 8 or 11. The generator's model takes
+the followers' cycles exactly (``EXACT_TIMING``) and the leaders' by the
+pairing rule. A lookup key in r3 written by a lookup, as in ``lookup r3,
+r3``, was left out: the lookups after it would wait for a result whose
+time under load the specification does not bound, and the leader could
+overrun where the model expects an exit.
+
+``short_resets`` runs two programs of eight chained lookups into r2 from
+cycle 8, cores 0 and 2 on keys in first buckets and cores 1 and 3 in
+second buckets, at the full rate, and never exits; word 4 takes the first
+value. Reset falls 96 to 135 cycles into the traffic, in the low phase
+before an edge, and is low at 1, 2 or 3 edges: three edges and one at the
+even positions, two at the odd ones, 60 resets in all. After each, a
+header comes at edge 4, a map set, a register write, a register read, an
+ordinary header or a program write in turn, and the map entries, the
+default verdict, ``ENTRY1`` and ``CONTROL`` are written again before the
+next traffic. Every other reset also has two beats that no edge may take,
+at the third edge while reset is low and at edge 0, or at edges 2 and 3
+after shorter pulses. The bench allows 64 windows that are not judged, one
+a reset, so a case holds at most 63 resets.
+
+On the grade's RTL both runs fail (run ``cases-4``):
+
+* ``test=overrun,then=late_results``: the overrun case passes, and the
+  first error of the second case is at cycle 1902, ``paired run after exit
+  42 lookup second``, context word 1 8 where 7 was expected and word 2 11
+  where 10 was; the bench stops after ten errors. A build of the bench
+  with the error limit raised counted 61 of the 128 followers wrong, 11
+  of them after an exit and the rest after an overrun, in both forms.
+* ``test=reset,then=short_resets``: the reset case passes, and the map
+  engine's assertion ``first_hit_latency`` stops the simulation in reset
+  21 (three edges low, 110 cycles in). With the simulator set to go on
+  after a failed assertion, resets 22 (two edges, 111), 23 (one edge, 110)
+  and 26 (one edge, 112) fire it too, and with the assertions left out
+  every output beat of the case is as the model expects.
+
+With a change of the RTL that marks results of an ended packet as stale
+before they reach the issue stage, and keeps the two latency assertions
+clear of a unit reset, all twelve runs pass (run ``cases-mend-2``).
+
+Known weaknesses of the two cases: the exit of ``exit 42 lookup second``
+lies 2 cycles inside the late bound, so a design that stalls its lookups
+longer under load would fail it for that reason; the RTL holds a lookup for
+a cycle after any jump in execute, taken or not, which the model's late
+bound does not allow for, so no leader puts a jump before its lookups; and
+only 4 of the 60 resets have been seen to fire the assertion.
 
 Checks of the netlists and the layout
 -------------------------------------

@@ -68,10 +68,10 @@
     "plusargs": [
       "+test=workload",
       "+test=lookup",
-      "+test=overrun",
+      "+test=overrun +then=late_results",
       "+test=config",
       "+test=spacing",
-      "+test=reset",
+      "+test=reset +then=short_resets",
       "+test=map",
       "+test=context",
       "+test=instructions +then=immediate",

@@ -32,3 +32,6 @@ grade-2,2026-12-23,4ccb176 (build of becfe71),whole sign-off of release 1.2 with
 drc-3,2026-12-23,build of becfe71,sign-off drc with seeds 2 to 7 on the grade's routed block,,,,,0 (111 to 113 windows each; about 351 of 561 with the draw of grade-2),,no violation in any draw
 ci-4,2026-12-23,4ccb176,.ci/run in a fresh clone with an empty HOME (with the grade's bench route checks equivalence and early check),,,,,,,passed in 2468 s while grade-2 and two DRC draws shared the machine; route.def of 1.0 and 1.1 kept their MD5s; the grade's equal to that of grade-1
 signoff-8,2026-12-23,e2392cf,make signoff of the three releases from a clean checkout under the release bars (release 1.2),18.5 (func SS; release 1.2),0,1.3 (func FF; release 1.2),,0 (drc on 113 of 561 windows),17801,SIGNOFF PASS under --release for catalpa (29 passed) and catalpa-eco (31 passed) with their records and catalpa_1250 (31 passed; record 20 of 20; 15 faults caught); every own check of the three passed; 12752 s; both MD5s held
+cases-2,2026-12-24,working tree after 697562e,design and bench of the grade with two more runs in its design file (14 in all),,,,,,,design failed: bench/runs: 14 runs (at most 12); so the two new cases play after the overrun and reset cases
+cases-4,2026-12-24,working tree after 697562e,design and bench of the grade with the cases late_results and short_resets,,,,,,,bench failed overrun then=late_results (follower word 1 8 for 7 and word 2 11 for 10 from cycle 1902; stopped after 11 errors) and reset then=short_resets (first_hit_latency fired in reset 21); the other ten runs passed
+cases-mend-2,2026-12-24,working tree after 697562e with a candidate RTL change in a copy,design and bench of the grade,,,,,,,all twelve runs passed; the RTL change marks results of an ended packet as stale and keeps the latency assertions clear of a unit reset

@@ -215,7 +215,8 @@ What the bench of releases 1.1 and 1.2 does not yet test is listed in
   mutants of the patched logic.
 - The sign-off command's bench takes twelve runs at most, all used by 1.0,
   so the immediate case plays after the instruction case in one run
-  (`+test=instructions +then=immediate`).
+  (`+test=instructions +then=immediate`), and in the grade the cases of
+  late lookup results and short resets after the overrun and reset cases.
 
 What is left unchecked or rests on estimates:
 
