@@ -4,7 +4,8 @@ SYNTH_SCRIPT ?= tools/synth.tcl
 FLOW_HOME ?= /opt/orfs/flow
 
 # release 1.0 is built from the frozen sources; release 1.1 is the ECO on its routed database;
-# release 1.2, the 1.25 GHz grade, is 1.1's RTL placed and routed anew in 1.0's floorplan
+# the 1.25 GHz grade (RELEASE=1.2, release 1.2.1 since the mends in grade/rtl.patch) is 1.1's
+# RTL with those mends, placed and routed anew in 1.0's floorplan
 RELEASE ?= 1.0
 BASE_RESULTS := build/flow/results
 ECO := build/eco
@@ -30,8 +31,10 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
 FROZEN_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ifneq ($(filter 1.1 1.2,$(RELEASE)),)
+ifeq ($(RELEASE),1.1)
 RTL := $(addprefix $(ECO_SOURCE)/,$(FROZEN_RTL))
+else ifeq ($(RELEASE),1.2)
+RTL := $(addprefix $(GRADE_SOURCE)/,$(FROZEN_RTL))
 else
 RTL := $(FROZEN_RTL)
 endif
@@ -88,7 +91,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 endef
 
-$(STAMPS)/synth: $(if $(filter 1.1 1.2,$(RELEASE)),$(ECO_SOURCE)/stamp) FORCE
+$(STAMPS)/synth: $(if $(filter 1.1,$(RELEASE)),$(ECO_SOURCE)/stamp) $(if $(filter 1.2,$(RELEASE)),$(GRADE_SOURCE)/stamp) FORCE
 	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT))
 
 $(RESULTS)/catalpa.v: $(STAMPS)/synth
@@ -423,7 +426,7 @@ $(ECO_SOURCE)/stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases/* mo
 
 include tools/verify.mk
 
-# release 1.2: the grade's bench is 1.1's with the tests in grade/ added; its RTL is 1.1's
+# the grade: 1.1's sources with the patches in grade/, which add tests and mend the RTL
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 
 .PHONY: grade-source

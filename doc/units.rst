@@ -94,7 +94,12 @@ Signal              Width  Meaning
 The core registers the result at its input, reads its pending table entry
 (destination register, packet generation) and writes the register; a
 dependent instruction issues in the next cycle. A result whose generation is
-not the running packet's is dropped, and its tag freed.
+not the running packet's is dropped, and its tag freed. The write takes
+lane 1's register write port, so in the cycle a result arrives the issue
+stage holds back a lane 1 ALU instruction. The generation is read from the
+pending table only in the next cycle, so the core marks every tag still
+outstanding when a packet starts, and only a result whose tag is not marked
+holds lane 1.
 
 Map engine
 ----------

@@ -155,3 +155,17 @@ name = "r10_write_pairs"
 build = "patch -s -p4 -d build/grade/source < grade/faults/r10_write_pairs.patch"
 fails = "bench"
 needs = ["build/grade/source/tests/cases/map.hex"]
+
+# planted faults of the mends of release 1.2.1
+
+[[fault]]
+name = "stale_kept"
+build = "patch -s -p4 -d build/grade/source < grade/faults/stale_kept.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
+
+[[fault]]
+name = "stale_result_holds_pair"
+build = "patch -s -p4 -d build/grade/source < grade/faults/stale_result_holds_pair.patch"
+fails = "bench"
+needs = ["build/grade/source/tests/cases/map.hex"]
