@@ -286,45 +286,35 @@ check-views: $(VIEWS)/stamp
 	python3 scripts/check_views.py $(VIEWS) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE) --threads 4 \
 	  --asynchronous $(VIEW_ASYNCHRONOUS) --work $(REPORTS)/check_views
 
-# the whole sign-off of the releases from the committed files under the release bars (nothing
-# may be pending), and the project's own checks on each routed block; the routed DEFs of
-# releases 1.0 and 1.1 must stay byte for byte those of their sign-off
+# the whole sign-off of the release from the committed files under the release bars (nothing
+# may be pending), and the project's own checks on its routed block. Release 1.0's routed DEF,
+# which gives the grade its floorplan and its frozen start, must stay byte for byte that of its
+# sign-off. Releases 1.0 to 1.2 carry the defects that 1.2.1 mends and were last signed off at
+# commit e2392cf; make RELEASE=1.1 still builds the ECO, but neither this target nor CI does.
 SIGNOFF_JOBS := 4
-# the sign-off runs go one after the other, because side by side with the own checks two of
-# them needed more than the machine's 48 GB and one was killed
+# the own checks run beside the sign-off run, and never two sign-off runs together, because
+# side by side with the own checks two of them needed more than the machine's 48 GB
 SIGNOFF_OUT := build/signoff/full
 ROUTED_NETLIST := $(VERIFY)/layout/route.v
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.2
 config_1.0 := signoff/catalpa.toml
 config_1.1 := signoff/catalpa_eco.toml
 config_1.2 := signoff/catalpa_1250.toml
 md5_1.0 := 93a62ac236751af7c7587611cc1260b7
-md5_1.1 := d1e4e5842bee197adc6c9f41d7d408d9
 def_1.0 := $(BASE_RESULTS)/route.def
-def_1.1 := $(ECO)/flow/results/route.def
 
 .PHONY: signoff views own-checks
 signoff:
 	$(foreach release,$(RELEASES),$(MAKE) RELEASE=$(release) gds views &&) true
-	$(if $(filter 1.2,$(RELEASES)),$(MAKE) grade-source)
+	$(MAKE) grade-source
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=""; \
-	  for release in 1.0 1.1; do \
-	    case $$release in 1.0) def=$(def_1.0); signed=$(md5_1.0);; 1.1) def=$(def_1.1); signed=$(md5_1.1);; esac; \
-	    if [ ! -f $$def ]; then \
-	      if echo " $(RELEASES) " | grep -q " $$release "; then echo "FAIL release $$release routed DEF: $$def missing"; failed="$$failed def-$$release"; fi; \
-	      continue; \
-	    fi; \
-	    md5=$$(md5sum < $$def | cut -d' ' -f1); \
-	    if [ "$$md5" = "$$signed" ]; then echo "PASS release $$release routed DEF: MD5 $$md5"; \
-	    else echo "FAIL release $$release routed DEF: MD5 $$md5, signed off as $$signed"; failed="$$failed def-$$release"; fi; \
-	  done; \
-	  for release in $(RELEASES); do \
-	    case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; 1.2) config=$(config_1.2);; esac; \
-	    echo "signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release"; \
-	  done; \
+	  md5=missing; [ -f $(def_1.0) ] && md5=$$(md5sum < $(def_1.0) | cut -d' ' -f1); \
+	  if [ "$$md5" = "$(md5_1.0)" ]; then echo "PASS release 1.0 routed DEF: MD5 $$md5"; \
+	  else echo "FAIL release 1.0 routed DEF: MD5 $$md5, signed off as $(md5_1.0)"; failed="$$failed def-1.0"; fi; \
 	  ( for release in $(RELEASES); do \
 	      case $$release in 1.0) config=$(config_1.0);; 1.1) config=$(config_1.1);; 1.2) config=$(config_1.2);; esac; \
+	      echo "signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release"; \
 	      signoff run $$config --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$$release > $(SIGNOFF_OUT)-$$release.log 2>&1; \
 	    done ) & \
 	  runs=$$!; \
@@ -381,10 +371,6 @@ ci:
 	$(MAKE) scanshift
 	$(MAKE) equiv NETLIST=$(ROUTED_NETLIST)
 	signoff run signoff/catalpa.toml --early $(RESULTS)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
-	$(MAKE) eco-source
-	signoff run signoff/catalpa_eco.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-eco-function
-	$(MAKE) RELEASE=1.1 route
-	$(MAKE) RELEASE=1.1 equiv NETLIST=$(ECO)/verify/layout/route.v
 	$(MAKE) grade-source
 	signoff run signoff/catalpa_1250.toml --only design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-grade-function
 	$(MAKE) RELEASE=1.2 route
