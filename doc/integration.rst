@@ -166,9 +166,14 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released through the block's
-two-stage synchronizer, so the chip needs no synchronizer of its own. The
-cycles at which the streams stop and start again around a reset are given
-in the specification (interface, section Reset).
+two-stage synchronizer. The cycles at which the streams stop and start
+again around a reset are given in the specification (interface, section
+Reset). Its edge numbering (edge 0, and a header accepted at edge 4) holds
+only where the release of ``rst_n`` meets the block's bound below. A
+release inside the recovery window of edge 0 can leave the block in reset
+one edge longer, so that beat 0 of a header at edge 4 is ignored and its
+beat 1 is discarded. ``rst_n`` must be low at one rising edge of ``clk`` at
+least.
 
 The block bounds ``rst_n`` from its pin to the synchronizer at one period
 without clock latency (``set_max_delay -ignore_clock_latency``) and gives

@@ -139,8 +139,10 @@ visible at the ports; they are stated so that a program's budget is exact.
 Slot cycle   Work
 ===========  ==============================================================
 4            the program counter takes the entry point
-4 to 19      the header is copied into the context memory, one word a cycle
-             in any cycle in which no load reads the header
+4 on         the header is copied into the context memory, one word a
+             cycle, except in the second cycle after a load that reads the
+             header issues, and also in the third where that load spans two
+             8-byte words. The copy ends in cycle 19 unless held.
 7            first issue cycle
 7 to 19      loads from the context read the header as it entered; context
              stores, and context loads from cycle 20 on, wait until the copy
@@ -167,8 +169,11 @@ issue in it alone, and
   store writes none),
 * at most one of them is a load or store, and at most one a multiply,
   divide, modulo or lookup,
-* the second is not an ALU instruction, or no lookup result reaches the core
-  in that cycle.
+* the second is not an ALU instruction other than a multiply, divide or
+  modulo, nor a call of ``ktime``, in a cycle in which a lookup result of
+  the running packet reaches the core. A result reaches the core two cycles
+  before the first cycle in which a reader of its register can issue.
+  Results of an earlier packet's lookups hold nothing back.
 
 The next word can then issue in the next cycle. Where the two do not pair,
 the second issues alone in a later cycle. In release 1.1 a word that holds a
@@ -178,11 +183,19 @@ program sees pairing only through ``ktime`` and its budget.
 Lookups
 ~~~~~~~
 
-A lookup leaves its core at the earliest in the cycle after it issues. With
-no other lookup queued in any core or in the map engine, a lookup whose key
-is in its first bucket returns its value to the core at most 10 cycles after
-it leaves, and an instruction that reads the destination register issues at
-most 12 cycles after the lookup.
+A lookup issues at the earliest two cycles after an ALU instruction, a call
+of ``ktime`` or a 64-bit immediate load that writes one of its key
+registers, and not in the cycle after a conditional jump. It leaves its core
+at the earliest in the cycle after it issues. With no other lookup queued in
+any core or in the map engine, a lookup whose key is in its first bucket
+returns its value to the core at most 10 cycles after it leaves, and an
+instruction that reads the destination register issues at most 12 cycles
+after the lookup.
+
+Lookups of several cores that meet in the map engine are served in turn, a
+second probe first and then the cores in round-robin order, and their
+latency has no stated bound. The bound above holds only for a lookup that
+meets no other.
 
 Verdicts
 ~~~~~~~~
@@ -280,7 +293,9 @@ Address    Name                 Width   Access  Function
 
 RW registers take the low bits of word 1. The counters (RC) wrap at 2^32, and
 a register write to one clears it. A read or write returns or changes the
-value as it stands before the packet itself is counted.
+value as it stands before the packet itself is counted. Counts follow the
+stream: a beat discarded before a packet's first beat is counted before that
+packet reads or writes a counter.
 
 Instruction set
 ---------------
@@ -302,6 +317,12 @@ Registers are R0 to R10, 64 bits each. At every program start R1 is 0 (the
 context's address), R10 is 0x400 (the top of the stack) and every other
 register is 0. An instruction that names a register above 10 in a field that
 it uses is illegal.
+
+Fields that an instruction does not use are ignored: the offset of ALU and
+ALU64 instructions, so the standard's signed division and modulo and
+sign-extending moves (BPF Instruction Set Architecture, RFC 9669, offsets 1,
+8, 16 and 32) run as the unsigned and plain forms, the ``dst``, ``src`` and
+``offset`` of a call, and every field of ``exit`` but its opcode.
 
 Arithmetic
 ~~~~~~~~~~
@@ -337,7 +358,9 @@ processor is little-endian, so 0xd4 only truncates, and 0xdc and 0xd7 reverse
 the bytes of the low ``imm`` bits. An instruction that reads the result of a
 multiply issues at the earliest 12 cycles after it, and 35 cycles after a
 divide or modulo. Independent instructions issue meanwhile, except another
-multiply, divide or modulo, which waits for the unit.
+multiply, divide or modulo, which waits for the unit. The unit takes the
+next one at the earliest in the cycle in which a reader of the previous
+result could issue.
 
 Jumps
 ~~~~~
@@ -372,7 +395,8 @@ Helper  Name         Action
 5       ``ktime``    R0 takes the slot cycle in which the call issues
 ======  ===========  =========================================================
 
-A call of any other helper is illegal.
+A call of any other helper is illegal. The target of a taken jump issues at
+the earliest in the fourth cycle after the jump.
 
 ``lookup`` (0xe5) is this block's extension. It looks up the 128-bit key
 ``{R[dst], R[src]}`` (``R[dst]`` in bits 127:64) and writes the value to
@@ -398,11 +422,14 @@ An address is the low 10 bits of the sum. Addresses 0x000 to 0x1FF reach the
 context, whose 128 bytes repeat four times; 0x200 to 0x3FF reach the 512-byte
 stack. Memory is little-endian, and an access may start at any byte; one that
 runs past the end of the context or stack wraps to its start. The stack's
-contents at program start are undefined.
+contents at program start are undefined. A load or store that spans two
+8-byte words holds the memory for two cycles, so the next load or store
+issues at the earliest two cycles after it.
 
-Every other opcode is illegal, among them atomic operations and every
-instruction of classes LD (0x00) and 0x01, with one exception in release
-1.1, the 64-bit immediate load (0x18) below. In release 1.0, 0x18 is illegal
+Every other opcode is illegal, among them atomic operations, every
+instruction of class LD (0x00), and every opcode of classes LDX, ST and STX
+that the table does not list, with one exception in release 1.1, the 64-bit
+immediate load (0x18) below. In release 1.0, 0x18 is illegal
 in every form. An illegal instruction ends the program as an overrun does.
 
 64-bit immediate load
@@ -506,24 +533,34 @@ Order and hazards
 
 The result of every program is that of executing its instructions one at a
 time in program order. Pairing, the scoreboard, waiting lookups and the
-multiply-divide unit change only the cycles.
+multiply-divide unit change only the cycles. An instruction that writes a
+register that a load, multiply, divide or lookup is still to write issues at
+the earliest when a reader of that register could.
 
 Reset
 -----
 
 There is one clock domain. ``rst_n`` is synchronized to ``clk``, and its
-release reaches the logic through a register tree.
+release reaches the logic through a register tree. ``rst_n`` must be low at
+one rising edge of ``clk`` at least. A pulse of any such length resets the
+block as described here.
 
 * From the third rising edge after ``rst_n`` falls, and while it stays low,
   no beat is sent and no input beat is taken: ``m_axis_tvalid``,
   ``m_axis_tlast`` and ``m_axis_tdata`` are 0. Headers in flight are lost.
-  Before that edge, and at power-on before reset, the outputs are undefined.
+  After a pulse low at one or two edges the outputs are 0 from that third
+  edge as well. Before that edge, and at power-on before reset, the outputs
+  are undefined.
 * Reset clears the registers and the map (every way invalid). Program memory
   keeps its contents, but ``CONTROL.run`` is 0, so ordinary packets leave with
-  verdict 0 until the loader writes ``CONTROL``.
+  verdict 0 until the loader writes ``CONTROL``. A program write in flight at
+  the reset may have written any of its words.
 * Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is high.
   Beats sampled at edges 0 to 3 are ignored. The beat sampled at edge 4 is
-  the first that can start a header, and that header is accepted.
+  the first that can start a header, and that header is accepted. Edge 0
+  holds where the release of ``rst_n`` meets its bound to ``clk``
+  (integration notes, section Reset). A release outside it can be taken one
+  edge later.
 
 Outcomes where requests meet
 ----------------------------
@@ -540,6 +577,8 @@ program write while other cores run            running programs are not disturbe
 header closer than the spacing rule            dropped and counted; the turn stays
 header exactly at the spacing rule             accepted, leaves at cycle 80
 lookup or divide in flight at budget end       discarded; the next packet starts clean
+lookups of several cores in the map engine     served in turn, a second probe first, then
+                                               the cores in round-robin order
 64-bit immediate load into a register that a   the load waits, and the register keeps the
 lookup is to write (release 1.1)               loaded value
 reset in mid-traffic                           headers in flight are lost
