@@ -244,7 +244,7 @@ to its late bound for these programs, and the case checks equality after
 a pair, after a call and after a jump that is not taken. After a write of
 r10 the case of release 1.1 checks only that ``ktime`` reads 10 at most,
 because the specification did not then say how long a result for r10 stays
-outstanding. The bench of release 1.2 checks the exact cycle (below).
+outstanding. The grade's bench checks the exact cycle (below).
 
 When the check became exact, the form after a call failed on the patched
 RTL: ``ktime`` read 9 where the case expected 10. The text of release 1.1
@@ -304,18 +304,19 @@ Weaknesses of the immediate case that are known and not yet tested: slot
 0, where the partner of a load at slot 511 would wrap to, holds an ordinary
 instruction and not the form of a partner; the rewritten load has not been
 seen to fail, and the reset among loads fails only through the program
-after it (section "Release 1.2: the grade's bench"). The sign-off
+after it (section "The grade's bench"). The sign-off
 command's mutants are drawn from the whole patched RTL. Its list of mutants
 in the release run of 1.1 (``signoff-7``, seed 1) holds none on a patched
 line of fetch or issue, and its five survivors are those of release 1.0, so
 the planted faults above stand in for mutants of the patched logic.
 
-Release 1.2: the grade's bench
-------------------------------
+The grade's bench
+-----------------
 
-Release 1.2 is the 1.25 GHz grade of release 1.1, with exactly its RTL. Its
-bench is that of 1.1 with the patches in ``grade/``, which ``make
-grade-source`` applies to ``build/eco/source`` into ``build/grade/source``:
+Release 1.2.1 is the 1.25 GHz grade of release 1.1, with two mends of its
+RTL. Its sources are those of 1.1 with the patches in ``grade/``, which
+``make grade-source`` applies to ``build/eco/source`` into
+``build/grade/source``:
 
 =====================  ==========================================================
 Patch                  Change
@@ -327,6 +328,9 @@ Patch                  Change
 ``cases.patch``        the immediate case checks the cycle after a write of r10
                        exactly, in nine forms that replace the one bound; the
                        cases ``late_results`` and ``short_resets`` (below)
+``rtl.patch``          a lookup result of an ended packet holds no pair, and the
+                       map engine's latency assertions look at no cycle of its
+                       reset (below)
 =====================  ==========================================================
 
 The patched model runs 33 tests, all passing, and the patched generator
@@ -500,9 +504,24 @@ On the grade's RTL both runs fail (run ``cases-4``):
   and 26 (one edge, 112) fire it too, and with the assertions left out
   every output beat of the case is as the model expects.
 
-With a change of the RTL that marks results of an ended packet as stale
-before they reach the issue stage, and keeps the two latency assertions
-clear of a unit reset, all twelve runs pass (run ``cases-mend-2``).
+The mend in ``rtl.patch`` marks in the lookup unit every tag still
+outstanding when a packet starts, and only a result whose tag is not marked
+holds a lane 1 ALU instruction. An assertion (``a_stale_dropped``) holds the
+mark equal to the generation compare that drops the result a cycle later.
+The two latency assertions now require the unit's reset low in every cycle
+of their window. With the mend all twelve runs pass (runs ``cases-mend-2``
+and ``mend-fn``). Two faults of the new logic are planted by the grade's
+configuration, and each fails the bench:
+
+===========================  ===============================================
+Fault                        What it breaks
+===========================  ===============================================
+``stale_result_holds_pair``  every result holds lane 1 again, as before the
+                             mend
+``stale_kept``               a marked tag stays marked after its result, so
+                             a later result on that tag takes the write port
+                             without holding lane 1
+===========================  ===============================================
 
 Known weaknesses of the two cases: the exit of ``exit 42 lookup second``
 lies 2 cycles inside the late bound, so a design that stalls its lookups

@@ -35,3 +35,7 @@ signoff-8,2026-12-23,e2392cf,make signoff of the three releases from a clean che
 cases-2,2026-12-24,working tree after 697562e,design and bench of the grade with two more runs in its design file (14 in all),,,,,,,design failed: bench/runs: 14 runs (at most 12); so the two new cases play after the overrun and reset cases
 cases-4,2026-12-24,working tree after 697562e,design and bench of the grade with the cases late_results and short_resets,,,,,,,bench failed overrun then=late_results (follower word 1 8 for 7 and word 2 11 for 10 from cycle 1902; stopped after 11 errors) and reset then=short_resets (first_hit_latency fired in reset 21); the other ten runs passed
 cases-mend-2,2026-12-24,working tree after 697562e with a candidate RTL change in a copy,design and bench of the grade,,,,,,,all twelve runs passed; the RTL change marks results of an ended packet as stale and keeps the latency assertions clear of a unit reset
+mend-bench,2026-12-24,working tree after 697562e with grade/rtl.patch,design and bench of the grade with the mended RTL and the earlier cases,,,,,,,all twelve runs passed (21 s)
+mend-layout,2026-12-24,549507d,release 1.2.1 routed and GDS (make RELEASE=1.2 gds from an empty build folder),41.8 (flow's own report; route),0,3.8 (flow's own report),,0 (router),34648,95188 synthesized cells; 22474 scan flops; tree of 12 levels; release 1.0 rebuilt first with MD5 93a62ac2 after the Makefile's SDC fix (e18249c4 before it)
+mend-quick,2026-12-24,549507d,sign-off slack and electrical on the mended grade,45.2 (func SS),0,0.44 (func FF),,,,slack 42 of 42 and electrical 13 of 13 passed; worst setup execute_control to scoreboard busy in core 2; worst hold a scan path from core 1 into core 3's lookup queue; special wiring 218932 shapes equal; equivalence passed
+mend-fn,2026-12-24,549507d,sign-off lock design bench coverage faults of the mended grade,,,,,,,all passed; 17 of 17 faults caught (stale_result_holds_pair and stale_kept among them)
