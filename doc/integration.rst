@@ -245,7 +245,8 @@ Release 1.1
 -----------
 
 Release 1.1 adds the 64-bit immediate load inside the cores as a
-functional ECO on the routed database of release 1.0. Nothing at the
+functional ECO on the routed database of release 1.0. Releases 1.0 and 1.1
+are replaced by release 1.2.1 (below). Nothing at the
 block's boundary is meant to change: the ECO's sign-off configuration holds
 the ports, pins, pin order, outline, clock tree, placement of every old
 cell and the M8, M9 and V8 power layers equal to release 1.0 (its
@@ -259,13 +260,15 @@ change in any frozen item, and ``make check-views`` passed on the views of
 (TT) and 2.40 ps (FF) of the routed block. The release table in the README
 says which release is signed off.
 
-Release 1.2
------------
+Release 1.2.1
+-------------
 
-Release 1.2 is the 1.25 GHz grade of release 1.1: the same function, placed
-and routed anew for a period of 800 ps, to replace the 1.2 GHz part in the
-same slot of the chip. Its views are written by ``make RELEASE=1.2 views``
-into ``build/grade/flow/results/views``, with the same file names as above.
+Release 1.2.1 is the 1.25 GHz grade of release 1.1, placed and routed anew
+for a period of 800 ps, with two mends of its RTL (README, section Status).
+It replaces releases 1.1 and 1.2, which carry the defects that it mends,
+in the same slot of the chip, and serves a 1.2 GHz slot as well. Its
+views are written by ``make RELEASE=1.2 views`` into
+``build/grade/flow/results/views``, with the same file names as above.
 
 What does not change for chip integration:
 
@@ -288,6 +291,8 @@ What changes:
   functional constraints of the grade, ``catalpa_func.sdc`` among its views,
   carry that period, and the block's own share of the port paths is 445 ps
   west and 355 ps east.
+* The scan chains. The mends add 32 flops to each core, so the 16 chains
+  hold 22,474 scan flops, 1,404 or 1,405 each, stitched anew.
 * The Liberty timing. The cells, their sizes and the tree differ from 1.0,
   so every arc in the timing models is new. The insertion delay from the
   clock pins, as the grade's models carry it (rise and fall, at an input
@@ -296,27 +301,29 @@ What changes:
   =============  ======  ====================  ====================
   Clock          Corner  Shortest (ps)         Longest (ps)
   =============  ======  ====================  ====================
-  ``clk``        SS      362.0 and 378.0       452.2 and 479.4
-  ``clk``        TT      280.6 and 282.5       349.2 and 361.3
-  ``clk``        FF      235.6 and 231.6       292.8 and 296.7
-  ``scan_clk``   SS      346.5 and 359.1       438.0 and 463.1
-  ``scan_clk``   TT      266.0 and 267.0       335.6 and 347.9
-  ``scan_clk``   FF      221.3 and 217.1       279.4 and 284.6
+  ``clk``        SS      350.4 and 343.8       432.8 and 442.2
+  ``clk``        TT      265.6 and 260.8       328.8 and 336.8
+  ``clk``        FF      219.1 and 210.5       273.6 and 278.7
+  ``scan_clk``   SS      333.8 and 321.8       418.1 and 427.1
+  ``scan_clk``   TT      250.2 and 243.5       314.9 and 324.0
+  ``scan_clk``   FF      204.3 and 194.2       259.9 and 266.9
   =============  ======  ====================  ====================
 
-  That is about 20 to 30 ps more than release 1.0 at SS, so a chip-level
+  At SS the shortest are 19 to 35 ps longer than release 1.0's and the
+  longest about the same (rise) or 16 ps shorter (fall), so a chip-level
   tree balanced to 1.0's models must be balanced again.
 * The power. At the heaviest-draw workload, over the same window of the
-  workload run at 800 ps, the block draws 205.4 mW (run ``grade-power-1``),
-  of which the memories take 155.7 mW at the specification's access power
-  for 800 ps. The static drop is 2.10% on VDD and 2.30% on VSS, within the
+  workload run at 800 ps, the block draws 205.4 mW (run ``grade-3``),
+  of which the memories take 155.5 mW at the specification's access power
+  for 800 ps. The static drop is 2.06% on VDD and 2.27% on VSS, within the
   2.4% at the measured power. These figures rest on the memories' assumed
   power and are estimates.
 
 ``make RELEASE=1.2 check-views`` compares the grade's timing models with its
-routed block port by port; every port was within 2.59 ps (SS), 2.48 ps (TT)
-and 2.26 ps (FF). The grade was signed off by run ``signoff-8`` at 800 ps:
-setup +18.5 ps at SS (the multiply-divide's partial product into its
-carry-save sum), hold +1.3 ps at FF (the map's write register into a key
-memory's write data), east outputs +84.6 ps and west inputs +63.7 ps at SS,
-and the port registers within 23.5 ps of their mean arrival (limit 40 ps).
+routed block port by port; every port was within 3.93 ps (SS), 3.10 ps (TT)
+and 2.55 ps (FF). In its whole sign-off run (``grade-3``) at 800 ps, setup
+was +45.2 ps at SS (a core's control operation in execute into its
+scoreboard), hold +0.44 ps at FF (a scan path from core 1's lane 1 register
+into core 3's lookup queue), the east outputs +94.2 ps and the west inputs
++51.7 ps at SS (the valid input into the ingress's clock gate), and the port
+registers lay within 14.2 ps of their mean arrival (limit 40 ps).

@@ -232,7 +232,13 @@ Eight blocks at 1.2 GHz take 8 x 1.2 GHz / 16 = 600 Mpps, against the 595.2
 Mpps of 400GbE at 64-byte frames (84 bytes on the wire with preamble and
 gap), a margin of 0.8%. At 1.25 GHz they take 625 Mpps, a margin of 5%.
 Release 1.2 is that grade. It holds release 1.1's RTL, cycle for cycle, and
-is synthesized, placed and routed anew for a period of 800 ps. It drops into
+is synthesized, placed and routed anew for a period of 800 ps. Release
+1.2.1 is the same grade with two mends of that RTL (``grade/rtl.patch``),
+so that it keeps the cycles that the specification states: 32 flags in each
+core's lookup unit mark the tags still outstanding when a packet starts,
+so that only a result of the running packet holds a lane 1 ALU
+instruction, and the map engine's latency assertions look at no cycle of
+its reset. It is laid out anew with the same stage scripts and settings. It drops into
 the slot of the 1.2 GHz part, so the outline, ports, pin positions and
 order, bumps, the 24 macros at their places and the whole power grid are
 those of release 1.0. The floorplan stage reads the macro places, the pin

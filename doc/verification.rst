@@ -200,7 +200,9 @@ illegal encoding.
 
 Known gaps of the bench: the pairing rate is timed only for the words of
 the pairing test, so pairs with a load, a divide or modulo first or a jump
-second are not timed, nor is the rule on arriving lookup results. Counter
+second are not timed, nor is the hold of a lane 1 ALU instruction by a result of the
+running packet (``late_results`` times only that a result of an ended
+packet holds nothing). Counter
 wrap at 2^32 is not run, the per-core 64-cycle spacing rule cannot be broken
 alone with four cores, and scan mode is not exercised by the bench.
 
@@ -574,4 +576,5 @@ clean-checkout runs ``signoff-4`` and ``signoff-5``, where ``make signoff``
 runs them all after the sign-off command, and in ``signoff-7`` on the
 layouts of both releases. On the grade's layout (``grade-1``) every check,
 ``make special`` among them, passed; the own checks read the functional
-constraints that ``FUNC_SDC`` names, the grade's at 800 ps.
+constraints that ``FUNC_SDC`` names, the grade's at 800 ps. They passed
+again on the layout of release 1.2.1 (``mend-1``).

@@ -92,8 +92,8 @@ setup at SS (``mend-quick``)     +18.5 ps                    +45.2 ps
 hold at FF (``mend-quick``)      +1.3 ps                     +0.44 ps
 ===============================  ==========================  ==========================
 
-The worst setup path at SS now runs from a core's branch result in
-execute into its scoreboard (``issue.execute_control[16]`` to
+The worst setup path at SS now runs from the control operation in a
+core's execute stage into its scoreboard (``issue.execute_control[16]`` to
 ``scoreboard.busy[4]``, core 2). The next are a map buffer's valid flag
 into the probe's bucket (+48.3 ps) and the multiply-divide, which bound
 release 1.2 and now read +50.1 ps at the worst. The worst hold path at FF is a scan path from

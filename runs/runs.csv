@@ -39,3 +39,5 @@ mend-bench,2026-12-24,working tree after 697562e with grade/rtl.patch,design and
 mend-layout,2026-12-24,549507d,release 1.2.1 routed and GDS (make RELEASE=1.2 gds from an empty build folder),41.8 (flow's own report; route),0,3.8 (flow's own report),,0 (router),34648,95188 synthesized cells; 22474 scan flops; tree of 12 levels; release 1.0 rebuilt first with MD5 93a62ac2 after the Makefile's SDC fix (e18249c4 before it)
 mend-quick,2026-12-24,549507d,sign-off slack and electrical on the mended grade,45.2 (func SS),0,0.44 (func FF),,,,slack 42 of 42 and electrical 13 of 13 passed; worst setup execute_control to scoreboard busy in core 2; worst hold a scan path from core 1 into core 3's lookup queue; special wiring 218932 shapes equal; equivalence passed
 mend-fn,2026-12-24,549507d,sign-off lock design bench coverage faults of the mended grade,,,,,,,all passed; 17 of 17 faults caught (stale_result_holds_pair and stale_kept among them)
+ci-5,2026-12-24,6af2363,.ci/run in a fresh clone with an empty HOME (release 1.0's checks and the grade's; no ECO steps),,,,,,,passed in 2991 s while grade-3 shared the machine; route.def of 1.0 93a62ac2 and of release 1.2.1 aaa99a98 equal to the working build
+grade-3,2026-12-24,6af2363 (build of 549507d),whole sign-off of release 1.2.1 with --record (without the release bars),45.2 (func SS),0,0.44 (func FF),,0 (drc on 113 of 561 windows),18001,SIGNOFF PASS catalpa_1250: 30 passed; record N/A as it wrote the 18 figures of the catalpa_1250 row; 205.4 mW; drop 2.06% VDD 2.27% VSS; frozen 0 changes; 17 faults caught; 5830 s

@@ -40,16 +40,16 @@ catalpa_1250,bench_latency_max_cycles,80
 catalpa_1250,bench_latency_min_cycles,80
 catalpa_1250,bench_workload_end_ns,8140
 catalpa_1250,bench_workload_start_ns,4056.8
-catalpa_1250,cell_area_um2,17800.8
+catalpa_1250,cell_area_um2,18001
 catalpa_1250,core_area_um2,52488
 catalpa_1250,die_area_um2,54606.2
 catalpa_1250,excepted_endpoints,14
 catalpa_1250,exceptions,9
-catalpa_1250,hold_slack_ns,0.001285
+catalpa_1250,hold_slack_ns,0.00044
 catalpa_1250,max_delays_ns,10.8
 catalpa_1250,period_ns,0.8
-catalpa_1250,power_mw,205.402
-catalpa_1250,setup_slack_ns,0.018478
-catalpa_1250,synth_cells,94532
-catalpa_1250,timed_endpoints,118384
-catalpa_1250,wire_length_um,1.43389e+06
+catalpa_1250,power_mw,205.396
+catalpa_1250,setup_slack_ns,0.045203
+catalpa_1250,synth_cells,95164
+catalpa_1250,timed_endpoints,119024
+catalpa_1250,wire_length_um,1.38537e+06
