@@ -41,3 +41,5 @@ mend-quick,2026-12-24,549507d,sign-off slack and electrical on the mended grade,
 mend-fn,2026-12-24,549507d,sign-off lock design bench coverage faults of the mended grade,,,,,,,all passed; 17 of 17 faults caught (stale_result_holds_pair and stale_kept among them)
 ci-5,2026-12-24,6af2363,.ci/run in a fresh clone with an empty HOME (release 1.0's checks and the grade's; no ECO steps),,,,,,,passed in 2991 s while grade-3 shared the machine; route.def of 1.0 93a62ac2 and of release 1.2.1 aaa99a98 equal to the working build
 grade-3,2026-12-24,6af2363 (build of 549507d),whole sign-off of release 1.2.1 with --record (without the release bars),45.2 (func SS),0,0.44 (func FF),,0 (drc on 113 of 561 windows),18001,SIGNOFF PASS catalpa_1250: 30 passed; record N/A as it wrote the 18 figures of the catalpa_1250 row; 205.4 mW; drop 2.06% VDD 2.27% VSS; frozen 0 changes; 17 faults caught; 5830 s
+signoff-9,2026-12-24,80f2558,make signoff of release 1.2.1 from a clean checkout under the release bars,45.2 (func SS),0,0.44 (func FF),,0 (drc on 113 of 561 windows),18001,SIGNOFF PASS under --release for catalpa_1250 (31 passed; record 20 of 20; 17 faults caught); every own check passed; 5583 s; 1.0 route.def MD5 93a62ac2 held; 1.2.1 route.def aaa99a98
+drc-4,2026-12-24,build of 549507d,sign-off drc with seeds 2 to 5 on the routed block of release 1.2.1,,,,,0 (113 windows each),,no violation in any draw
